@@ -21,6 +21,7 @@
     "rtl/vlsu_sensor_interface.sv",
     "rtl/vlsu_sequencer.sv",
     "rtl/vlsu_sram_256x64.sv",
+    "rtl/vlsu_store_column.sv",
     "rtl/vlsu_store_intake.sv",
     "rtl/vlsu_store_queue.sv",
     "rtl/vlsu_writeback.sv",

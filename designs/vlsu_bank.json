@@ -39,6 +39,7 @@
       "rtl/vlsu_row_banks.sv",
       "rtl/vlsu_sensor_interface.sv",
       "rtl/vlsu_sequencer.sv",
+      "rtl/vlsu_store_column.sv",
       "rtl/vlsu_store_intake.sv",
       "rtl/vlsu_writeback.sv",
       "rtl/vlsu.sv",

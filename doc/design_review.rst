@@ -259,4 +259,32 @@ Changes to the plan
      - minor
      - none: the jogs use M7 over the pin field, which is otherwise free
      - the top's global route
-
+   * - The store rows, the fill line and the drain line crossed the spine
+       in full: one ``st_*`` register at the centre drove all eight
+       partitions, so the rows ran from the west edge to the centre and back;
+       the fill line ran from the east edge to it, and the drain line from
+       the load crossbar's top stage to the east edge. The top's global route
+       stayed 18 to 23% of the die over capacity along the spine (runs 04 to
+       06).
+     - serious
+     - Four ``st_*`` registers, one in front of each column, load the row
+       from the west input register over one trunk. Each fill word goes from
+       the east input register only to its own bank's column, on that bank's
+       lane. A drain line's words go from the partitions straight to a
+       register at the east end of the spine. An independent review of the
+       change found two paths that missed a cycle, and both were mended
+       before it was built: the drain words first went into the return queue
+       through the word select within the partition budget's 600 ps, and the
+       valid bits were first computed at the west edge and carried to every
+       column. Each column register now computes its own banks' valid bits
+       from the row's fields, and the east capture register takes the words
+       in bank order.
+     - every bench run; the top's global route (run vlsu_07)
+   * - The 64 lanes of the whole unit still cross the middle of the spine:
+       about 1,760 nets at the centre against about 1,000 tracks within 20 um
+       of the spine, whatever the placement of the registers, with the
+       ``rf_`` ports west and the ``dma_`` ports east.
+     - serious
+     - *open*: the through buses must leave the spine band for M6 over the
+       partitions beyond their pin rows
+     - the top's global route (*open*)

@@ -360,10 +360,12 @@ and steers each lane path from the bank that served that lane. Both schedules
 give every lane at most one element a slot, so no two banks compete for one
 path. For a drain slot the map is word ``w`` from bank ``w ^ c``.
 
-The top stage feeds three destinations. Lane ``l`` goes to ``lane_*`` of
+The top stage feeds two destinations. Lane ``l`` goes to ``lane_*`` of
 partition ``l``, where it is written into the reorder buffer. The tag, row and
 lane of every valid load element go to the writeback unit's arrival record.
-The words of a drain line go to the return queue.
+The top stage also steers the words of a drain line, but the return queue
+takes them from the partitions directly (*DMA port*), and the drain bit keeps
+them out of the reorder buffer.
 
 Reorder buffer and writeback
 ============================
@@ -413,21 +415,44 @@ The intake is placed beside the west input register. While a store waits for
 its rows, the sequencer gives the intake the addresses of the next row's eight
 elements, and the intake applies the bank hash to them. A row transferred on
 ``rf_st`` in cycle ``c`` is in the west input register in cycle ``c + 1`` and
-in the ``st_*`` output register in cycle ``c + 2``. That register drives the
-row along the spine to all eight partitions. It may be built as two copies,
-one for each half of the die, to halve the load on each wire.
+in the ``st_*`` output registers in cycle ``c + 2``.
+
+There are four ``st_*`` output registers, one for each column of partitions,
+each in the spine in front of its column and driving only that column's two
+partitions (banks ``k`` and ``k + 4`` in column ``k``). All four load the row's
+data from the west input register over one trunk of 512 bits that runs the
+length of the spine in a cycle of its own. The valid bits do not travel on
+it, because their bank hash takes most of a cycle. Each column register
+instead takes the row's base, stride, lane count and row number every cycle,
+one cycle ahead of the data, and computes the 16 valid bits of its own two
+banks beside it. The intake counts the row's elements in each bank again for
+the occupancy. A single register at the centre of the spine drove all eight
+partitions in the first layouts, and its bus had to run from the west edge to
+the centre and back, so the store rows crossed the western half of the spine
+twice.
 
 DMA port
 ========
 
-A fill line is accepted with its data. The intake sends it along the spine as
-a row in which word ``w`` is valid for bank ``w ^ c``, and
-its slot writes index ``n`` in every bank. A drain line's slot reads index
-``n`` in every bank. The load crossbar steers word ``w`` from bank ``w ^ c``
-to path ``w`` and the top stage passes the line, in word order, to the return
-queue, from which ``dma_return`` sends it. A drain line is accepted only when
-the return queue has room for it, counting the lines in flight, so
-``dma_return_ready`` can be low for any time.
+A fill line is accepted with its data into the east input register. Word
+``w`` of the line belongs to bank ``w ^ c``, so bank ``b`` takes word
+``b ^ c``. Each bank's word is selected at the east edge and sent only to the
+``st_*`` register of that bank's column, where it takes the place of the row
+data on lane ``b`` with valid bit ``b`` of bank ``b``. The partition writes a
+fill's one valid word at index ``n`` and does not use the lane that carries
+it. The line therefore crosses the spine as eight words, each only as far as
+its own column.
+
+A drain line's slot reads index ``n`` in every bank, in the same cycle in
+every bank. A register at the east end of the spine takes the eight words
+straight from the partitions' ``ld_data`` outputs, in bank order, when the
+partition nearest the east edge (bank 3) marks a drain word, and the return
+queue takes word ``w`` of the line from bank ``w ^ c`` of that register in the
+next cycle. The DMA port keeps ``c`` of every accepted drain in a queue of its
+own, in acceptance order, since drains complete in that order. ``dma_return``
+sends the line from the queue's head. A drain line is accepted only when the return queue
+has room for it, counting the lines in flight, so ``dma_return_ready`` can be
+low for any time.
 
 A drain line may be accepted in the same cycle as an operation or a fill
 line and is issued after it. An operation and a fill line are never accepted
@@ -438,14 +463,15 @@ the load is accepted. After each accepted operation, a waiting DMA line is
 accepted before the next operation, so neither side can starve the other.
 
 A drain line follows the pipeline of a load element. It passes the east input
-register (cycle 1 after acceptance) and the sequencer, leaves the slot
-register no earlier than cycle 3, and is in the top stage five cycles after
-its slot. The line is written into the return queue at the east edge in the
-next cycle, and the head of that queue drives ``dma_return``. A drain
-accepted in cycle 0 is therefore on ``dma_return`` no earlier than cycle 9.
+register (cycle 1 after acceptance) and the sequencer, and leaves the slot
+register no earlier than cycle 4. Its words leave the partitions' output
+registers four cycles after its slot, are in the east capture register in the
+next cycle, in place of the top stage, and at the head of the return queue in
+the cycle after, which drives ``dma_return``. A drain accepted in cycle 0 is
+therefore on ``dma_return`` no earlier than cycle 10.
 
-A fill line is accepted into the east input register and reaches the intake
-in the next cycle, where it takes the place of a store row on ``st_*``.
+A fill line is in the east input register in the cycle after its acceptance
+and in the ``st_*`` registers in the next, in place of a store row.
 
 Queue depths
 ============
@@ -514,11 +540,13 @@ Return queue
 ------------
 
 A line transferred on ``dma_return`` in cycle ``p`` frees an entry that the
-acceptance logic counts in cycle ``p + 1``, and ``dma_drain_ready``, which is
-driven from a register at the east edge, offers it in cycle ``p + 2``. A
-drain accepted then is at the queue's head no earlier than cycle ``p + 11``.
-Eleven lines are in flight around that loop, so eleven entries let the unit
-return one line a cycle while ``dma_return_ready`` is high.
+acceptance logic counts in cycle ``p + 1``, and ``dma_drain_ready``, which
+follows that count through logic alone, offers it in the same cycle. A drain
+accepted then leaves the slot register in cycle ``p + 5``, its words leave the
+partitions in cycle ``p + 9`` and it is at the queue's head no earlier than
+cycle ``p + 11``. Eleven lines are in flight around that loop, so eleven
+entries let the unit return one line a cycle while ``dma_return_ready`` is
+high.
 
 A stage added to either loop adds one entry to its queue.
 
@@ -666,7 +694,8 @@ reorder buffer. All signal pins are on the spine edge.
    * - ``st_valid``
      - 8
      - in
-     - bit ``l``: lane ``l`` of this row belongs to this bank
+     - bit ``l``: lane ``l`` of this row belongs to this bank; for a fill
+       word, bit ``n`` of partition ``n``, the lane that carries it
    * - ``st_row``
      - 3
      - in
@@ -850,8 +879,9 @@ is 342 by 318 um at ``W`` = 72 um.
      - repeaters and power only
    * - spine
      - 12 um
-     - sequencer, the ``st_*`` register and the load crossbar top stage at
-       the centre, writeback unit, slot register, repeaters
+     - sequencer, the load crossbar top stage at the centre, one ``st_*``
+       register in front of each column, writeback unit, slot register,
+       repeaters
    * - vertical channels
      - 12 um, or 6 um beside an outer column
      - clock trunk (lower middle channel), repeaters
@@ -943,11 +973,14 @@ clock arrival at the registers, so the clock insertion drops out once the top
 balances both sides to the same arrival.
 
 The top side is sized for the longest route in the top, about 300 um, from a
-register on the spine to the partition farthest from it. The ``st_*`` register
-and the load crossbar's top stage drive all eight partitions, so they are
-placed at the centre of the spine; placed at the west edge, the store rows to
-the easternmost partitions took 900 ps on the top side in the first flat
-timing run. A repeated wire on M5 or M6 is taken at 1.3 ps/um at the slow corner, a
+register on the spine to the partition farthest from it. The load crossbar's
+top stage reads and drives all eight partitions, so it is placed at the centre
+of the spine. Each ``st_*`` register drives only the two partitions of its
+column from the spine in front of them; a single register at the west edge
+took 900 ps on the top side to the easternmost partitions in the first flat
+timing run. The east capture register takes drain words from every
+partition at the east end of the spine, up to about 270 um from the
+westernmost, and has the same budget. A repeated wire on M5 or M6 is taken at 1.3 ps/um at the slow corner, a
 planning figure that the first placement replaces, so the route costs about
 390 ps. With about 70 ps of clock-to-output, 80 ps of steering in a crossbar
 and 30 ps of setup, the top side needs about 570 ps, or 600 ps with on-chip
@@ -995,9 +1028,10 @@ the top. The flops that this specification implies set a floor under both.
      - store data queue 1,704 (24 entries of 71 bits), input registers 650,
        output registers 136
    * - top
-     - about 13,700
-     - return queue 5,632, west output queue 3,696, west and east input
-       registers 1,087, ``st_*`` register 580, load crossbar top stage 576,
+     - about 15,500
+     - return queue 5,632, west output queue 3,696, ``st_*`` registers
+       2,124 (four of 531), west and east input registers 1,087, load
+       crossbar top stage 576, east capture register 515,
        gather register 528, writeback arrival record 512
 
 Synthesis at the slow corner gives the counts below. ``STORE_QUEUE_DEPTH``
