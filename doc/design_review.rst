@@ -272,13 +272,14 @@ Changes to the plan
        the east input register only to its own bank's column, on that bank's
        lane. A drain line's words go from the partitions straight to a
        register at the east end of the spine. An independent review of the
-       change found two paths that missed a cycle, and both were mended
-       before it was built: the drain words first went into the return queue
-       through the word select within the partition budget's 600 ps, and the
-       valid bits were first computed at the west edge and carried to every
-       column. Each column register now computes its own banks' valid bits
-       from the row's fields, and the east capture register takes the words
-       in bank order.
+       change found two paths that missed a cycle: the drain words first
+       went into the return queue through the word select, within the
+       partition budget's 600 ps, and the valid bits were first computed at
+       the west edge and carried to every column register. The east capture
+       register now takes the words in bank order. Computed beside each
+       column from the row's fields, the valid bits took 920 ps of logic in
+       the first placement, so they stay in the intake's output register
+       and go straight to the partitions.
      - every bench run; the top's global route (run vlsu_07)
    * - The 64 lanes of the whole unit still cross the middle of the spine:
        about 1,760 nets at the centre against about 1,000 tracks within 20 um

@@ -417,19 +417,17 @@ elements, and the intake applies the bank hash to them. A row transferred on
 ``rf_st`` in cycle ``c`` is in the west input register in cycle ``c + 1`` and
 in the ``st_*`` output registers in cycle ``c + 2``.
 
-There are four ``st_*`` output registers, one for each column of partitions,
-each in the spine in front of its column and driving only that column's two
-partitions (banks ``k`` and ``k + 4`` in column ``k``). All four load the row's
-data from the west input register over one trunk of 512 bits that runs the
-length of the spine in a cycle of its own. The valid bits do not travel on
-it, because their bank hash takes most of a cycle. Each column register
-instead takes the row's base, stride, lane count and row number every cycle,
-one cycle ahead of the data, and computes the 16 valid bits of its own two
-banks beside it. The intake counts the row's elements in each bank again for
-the occupancy. A single register at the centre of the spine drove all eight
-partitions in the first layouts, and its bus had to run from the west edge to
-the centre and back, so the store rows crossed the western half of the spine
-twice.
+The row's data has four ``st_data`` output registers, one for each column of
+partitions, each in the spine in front of its column and driving only that
+column's two partitions (banks ``k`` and ``k + 4`` in column ``k``). All four
+load from the west input register over one trunk of 512 bits that runs the
+length of the spine in a cycle of its own. The row's valid bits and row
+number (``st_valid``, ``st_row``) come from one output register in the
+intake, because their bank hash takes most of a cycle, and go straight to the
+partitions, 67 wires against the data's 512. A single register at the centre
+of the spine drove all eight partitions in the first layouts, and its bus had
+to run from the west edge to the centre and back, so the store rows crossed
+the western half of the spine twice.
 
 DMA port
 ========
@@ -437,8 +435,8 @@ DMA port
 A fill line is accepted with its data into the east input register. Word
 ``w`` of the line belongs to bank ``w ^ c``, so bank ``b`` takes word
 ``b ^ c``. Each bank's word is selected at the east edge and sent only to the
-``st_*`` register of that bank's column, where it takes the place of the row
-data on lane ``b`` with valid bit ``b`` of bank ``b``. The partition writes a
+``st_data`` register of that bank's column, where it takes the place of the
+row data on lane ``b``, and the intake sets valid bit ``b`` of bank ``b``. The partition writes a
 fill's one valid word at index ``n`` and does not use the lane that carries
 it. The line therefore crosses the spine as eight words, each only as far as
 its own column.
@@ -879,9 +877,9 @@ is 342 by 318 um at ``W`` = 72 um.
      - repeaters and power only
    * - spine
      - 12 um
-     - sequencer, the load crossbar top stage at the centre, one ``st_*``
-       register in front of each column, writeback unit, slot register,
-       repeaters
+     - sequencer, the load crossbar top stage at the centre, one
+       ``st_data`` register in front of each column, writeback unit, slot
+       register, repeaters
    * - vertical channels
      - 12 um, or 6 um beside an outer column
      - clock trunk (lower middle channel), repeaters
@@ -975,10 +973,11 @@ balances both sides to the same arrival.
 The top side is sized for the longest route in the top, about 300 um, from a
 register on the spine to the partition farthest from it. The load crossbar's
 top stage reads and drives all eight partitions, so it is placed at the centre
-of the spine. Each ``st_*`` register drives only the two partitions of its
+of the spine. Each ``st_data`` register drives only the two partitions of its
 column from the spine in front of them; a single register at the west edge
 took 900 ps on the top side to the easternmost partitions in the first flat
-timing run. The east capture register takes drain words from every
+timing run, through 16 to 30 repeaters on each of its 580 wires. The intake's
+``st_valid`` and ``st_row`` register drives 67 wires over the same distance. The east capture register takes drain words from every
 partition at the east end of the spine, up to about 270 um from the
 westernmost, and has the same budget. A repeated wire on M5 or M6 is taken at 1.3 ps/um at the slow corner, a
 planning figure that the first placement replaces, so the route costs about
@@ -1029,9 +1028,10 @@ the top. The flops that this specification implies set a floor under both.
        output registers 136
    * - top
      - about 15,500
-     - return queue 5,632, west output queue 3,696, ``st_*`` registers
-       2,124 (four of 531), west and east input registers 1,087, load
-       crossbar top stage 576, east capture register 515,
+     - return queue 5,632, west output queue 3,696, ``st_data`` registers
+       2,048 (four of 512), west and east input registers 1,087, load
+       crossbar top stage 576, east capture register 515, ``st_valid`` and
+       ``st_row`` register 67,
        gather register 528, writeback arrival record 512
 
 Synthesis at the slow corner gives the counts below. ``STORE_QUEUE_DEPTH``

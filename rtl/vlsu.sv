@@ -152,43 +152,37 @@ module vlsu (
   logic [511:0] fill_words;
   logic         row_valid;
   logic [511:0] row_data;
-  logic [12:0]  row_base;
-  logic [12:0]  row_stride;
-  logic [3:0]   row_lane_count;
-  logic [2:0]   row_number;
+  logic [63:0]  st_valid;
+  logic [2:0]   st_row;
   logic         intake_idle;
 
   vlsu_store_intake u_store_intake (
-    .clk            (clk),
-    .rst_n          (core_reset_n),
-    .ready_enable   (ready_enable),
-    .scan_en        (scan_en),
-    .rf_st_valid    (rf_st_valid),
-    .rf_st_ready    (rf_st_ready),
-    .rf_st_data     (rf_st_data),
-    .store_accept   (store_accept),
-    .op_base        (rf_op_base),
-    .op_stride      (rf_op_stride),
-    .op_length      (rf_op_length),
-    .fill_valid     (fill_valid),
-    .bank_hash      (bank_hash),
-    .slot_valid     (slot_valid),
-    .slot_kind      (slot_kind),
-    .row_valid      (row_valid),
-    .row_data       (row_data),
-    .row_base       (row_base),
-    .row_stride     (row_stride),
-    .row_lane_count (row_lane_count),
-    .row_number     (row_number),
-    .store_room     (store_room),
-    .fill_room      (fill_room),
-    .row_ready      (row_ready),
-    .idle           (intake_idle)
+    .clk          (clk),
+    .rst_n        (core_reset_n),
+    .ready_enable (ready_enable),
+    .scan_en      (scan_en),
+    .rf_st_valid  (rf_st_valid),
+    .rf_st_ready  (rf_st_ready),
+    .rf_st_data   (rf_st_data),
+    .store_accept (store_accept),
+    .op_base      (rf_op_base),
+    .op_stride    (rf_op_stride),
+    .op_length    (rf_op_length),
+    .fill_valid   (fill_valid),
+    .bank_hash    (bank_hash),
+    .slot_valid   (slot_valid),
+    .slot_kind    (slot_kind),
+    .st_valid     (st_valid),
+    .st_row       (st_row),
+    .row_valid    (row_valid),
+    .row_data     (row_data),
+    .store_room   (store_room),
+    .fill_room    (fill_room),
+    .row_ready    (row_ready),
+    .idle         (intake_idle)
   );
 
   // one store row register for each column, beside it in the spine
-  logic [63:0]  st_valid;
-  logic [2:0]   st_row [4];
   logic [511:0] st_data [4];
 
   vlsu_store_column #(
@@ -196,21 +190,12 @@ module vlsu (
     .LOWER_BANK (4)
   ) u_store_column0 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .bank_hash       (bank_hash),
-    .row_base        (row_base),
-    .row_stride      (row_stride),
-    .row_lane_count  (row_lane_count),
-    .row_number      (row_number),
     .row_valid       (row_valid),
     .row_data        (row_data),
     .fill_valid      (fill_valid),
     .fill_upper_word (fill_words[63:0]),
     .fill_lower_word (fill_words[319:256]),
-    .st_upper_valid  (st_valid[7:0]),
-    .st_lower_valid  (st_valid[39:32]),
-    .st_row          (st_row[0]),
     .st_data         (st_data[0])
   );
 
@@ -219,21 +204,12 @@ module vlsu (
     .LOWER_BANK (5)
   ) u_store_column1 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .bank_hash       (bank_hash),
-    .row_base        (row_base),
-    .row_stride      (row_stride),
-    .row_lane_count  (row_lane_count),
-    .row_number      (row_number),
     .row_valid       (row_valid),
     .row_data        (row_data),
     .fill_valid      (fill_valid),
     .fill_upper_word (fill_words[127:64]),
     .fill_lower_word (fill_words[383:320]),
-    .st_upper_valid  (st_valid[15:8]),
-    .st_lower_valid  (st_valid[47:40]),
-    .st_row          (st_row[1]),
     .st_data         (st_data[1])
   );
 
@@ -242,21 +218,12 @@ module vlsu (
     .LOWER_BANK (6)
   ) u_store_column2 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .bank_hash       (bank_hash),
-    .row_base        (row_base),
-    .row_stride      (row_stride),
-    .row_lane_count  (row_lane_count),
-    .row_number      (row_number),
     .row_valid       (row_valid),
     .row_data        (row_data),
     .fill_valid      (fill_valid),
     .fill_upper_word (fill_words[191:128]),
     .fill_lower_word (fill_words[447:384]),
-    .st_upper_valid  (st_valid[23:16]),
-    .st_lower_valid  (st_valid[55:48]),
-    .st_row          (st_row[2]),
     .st_data         (st_data[2])
   );
 
@@ -265,21 +232,12 @@ module vlsu (
     .LOWER_BANK (7)
   ) u_store_column3 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .bank_hash       (bank_hash),
-    .row_base        (row_base),
-    .row_stride      (row_stride),
-    .row_lane_count  (row_lane_count),
-    .row_number      (row_number),
     .row_valid       (row_valid),
     .row_data        (row_data),
     .fill_valid      (fill_valid),
     .fill_upper_word (fill_words[255:192]),
     .fill_lower_word (fill_words[511:448]),
-    .st_upper_valid  (st_valid[31:24]),
-    .st_lower_valid  (st_valid[63:56]),
-    .st_row          (st_row[3]),
     .st_data         (st_data[3])
   );
 
@@ -314,7 +272,7 @@ module vlsu (
     .slot_stride (slot_stride),
     .slot_line   (slot_line),
     .st_valid    (st_valid[7:0]),
-    .st_row      (st_row[0]),
+    .st_row      (st_row),
     .st_data     (st_data[0]),
     .ld_valid    (ld_valid[0]),
     .ld_drain    (ld_drain[0]),
@@ -346,7 +304,7 @@ module vlsu (
     .slot_stride (slot_stride),
     .slot_line   (slot_line),
     .st_valid    (st_valid[15:8]),
-    .st_row      (st_row[1]),
+    .st_row      (st_row),
     .st_data     (st_data[1]),
     .ld_valid    (ld_valid[1]),
     .ld_drain    (ld_drain[1]),
@@ -378,7 +336,7 @@ module vlsu (
     .slot_stride (slot_stride),
     .slot_line   (slot_line),
     .st_valid    (st_valid[23:16]),
-    .st_row      (st_row[2]),
+    .st_row      (st_row),
     .st_data     (st_data[2]),
     .ld_valid    (ld_valid[2]),
     .ld_drain    (ld_drain[2]),
@@ -410,7 +368,7 @@ module vlsu (
     .slot_stride (slot_stride),
     .slot_line   (slot_line),
     .st_valid    (st_valid[31:24]),
-    .st_row      (st_row[3]),
+    .st_row      (st_row),
     .st_data     (st_data[3]),
     .ld_valid    (ld_valid[3]),
     .ld_drain    (ld_drain[3]),
@@ -442,7 +400,7 @@ module vlsu (
     .slot_stride (slot_stride),
     .slot_line   (slot_line),
     .st_valid    (st_valid[39:32]),
-    .st_row      (st_row[0]),
+    .st_row      (st_row),
     .st_data     (st_data[0]),
     .ld_valid    (ld_valid[4]),
     .ld_drain    (ld_drain[4]),
@@ -474,7 +432,7 @@ module vlsu (
     .slot_stride (slot_stride),
     .slot_line   (slot_line),
     .st_valid    (st_valid[47:40]),
-    .st_row      (st_row[1]),
+    .st_row      (st_row),
     .st_data     (st_data[1]),
     .ld_valid    (ld_valid[5]),
     .ld_drain    (ld_drain[5]),
@@ -506,7 +464,7 @@ module vlsu (
     .slot_stride (slot_stride),
     .slot_line   (slot_line),
     .st_valid    (st_valid[55:48]),
-    .st_row      (st_row[2]),
+    .st_row      (st_row),
     .st_data     (st_data[2]),
     .ld_valid    (ld_valid[6]),
     .ld_drain    (ld_drain[6]),
@@ -538,7 +496,7 @@ module vlsu (
     .slot_stride (slot_stride),
     .slot_line   (slot_line),
     .st_valid    (st_valid[63:56]),
-    .st_row      (st_row[3]),
+    .st_row      (st_row),
     .st_data     (st_data[3]),
     .ld_valid    (ld_valid[7]),
     .ld_drain    (ld_drain[7]),

@@ -21,12 +21,10 @@ module vlsu_store_intake #(
   input  logic [7:0]   slot_valid,
   input  logic [1:0]   slot_kind,
 
+  output logic [63:0]  st_valid,
+  output logic [2:0]   st_row,
   output logic         row_valid,
   output logic [511:0] row_data,
-  output logic [12:0]  row_base,
-  output logic [12:0]  row_stride,
-  output logic [3:0]   row_lane_count,
-  output logic [2:0]   row_number,
 
   output logic         store_room,
   output logic         fill_room,
@@ -210,7 +208,6 @@ module vlsu_store_intake #(
   logic       output_valid;
   logic       output_reserved;
   logic [3:0] output_count [8];
-  logic [63:0] output_matrix;
 
   assign pop = slot_valid & {8{slot_kind == 2'd1 || slot_kind == 2'd2}};
 
@@ -221,7 +218,7 @@ module vlsu_store_intake #(
       room_fill[b] = used[b] < 5'(STORE_QUEUE_DEPTH);
       output_count[b] = 4'd0;
       for (int l = 0; l < 8; l++) begin
-        output_count[b] = output_count[b] + {3'd0, output_matrix[8*b + l]};
+        output_count[b] = output_count[b] + {3'd0, st_valid[8*b + l]};
       end
     end
   end
@@ -260,6 +257,7 @@ module vlsu_store_intake #(
   logic [12:0]  staged_base;
   logic [12:0]  staged_stride;
   logic [3:0]   staged_lanes;
+  logic [2:0]   staged_row;
   logic [63:0]  staged_matrix;
 
   vlsu_clock_gate u_input_gate (
@@ -286,6 +284,7 @@ module vlsu_store_intake #(
       staged_base <= row_base_now;
       staged_stride <= head_stride;
       staged_lanes <= lanes_now;
+      staged_row <= current_row;
       staged_reserved <= ~current_known;
     end
   end
@@ -304,28 +303,35 @@ module vlsu_store_intake #(
     .matrix      (staged_matrix)
   );
 
-  // The row's data leaves from the input register, and its fields from the
-  // logic in front of it, so that each column register computes its own banks'
-  // valid bits beside it. The banks of the row are counted here again.
+  // The row's data goes from the input register to the column registers along
+  // the spine. Its valid bits, whose bank hash takes most of a cycle, and its
+  // row number leave from here, straight to the partitions.
+  logic [63:0] fill_matrix;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int l = 0; l < 8; l++) begin
+        fill_matrix[8*b + l] = l == b;
+      end
+    end
+  end
+
   assign row_valid = staged_valid;
   assign row_data = staged_data;
-  assign row_base = row_base_now;
-  assign row_stride = head_stride;
-  assign row_lane_count = lanes_now;
-  assign row_number = current_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_matrix <= 64'd0;
+      st_valid <= 64'd0;
       output_valid <= 1'b0;
     end else begin
-      output_matrix <= staged_valid ? staged_matrix : 64'd0;
+      st_valid <= fill_valid ? fill_matrix : (staged_valid ? staged_matrix : 64'd0);
       output_valid <= staged_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (staged_valid) begin
+      st_row <= staged_row;
       output_reserved <= staged_reserved;
     end
   end
