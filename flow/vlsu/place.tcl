@@ -38,9 +38,9 @@ proc keep_in_region {region group_name pattern} {
   puts "place: [llength $registers] registers of $pattern and [llength $inverters] inverters in [$region getName]"
 }
 
-# The store rows and the load crossbar's top stage each reach partitions at both
-# ends of the die, so they are kept round the sensor at the centre of the spine,
-# in the spine on both sides of it and the middle channel above and below it.
+# The load crossbar's top stage reaches partitions at both ends of the die, so
+# it is kept round the sensor at the centre of the spine, in the spine on both
+# sides of it and the middle channel above and below it.
 set sensor [$block findInst [get_full_name [get_cells -filter "ref_name == $sensor_master" *]]]
 set sensor_box [$sensor getBBox]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,9 +62,22 @@ foreach {group_name pattern} $centre_registers {
   keep_in_region $centre_region $group_name $pattern
 }
 
-# The fill line's and the return credits' registers then stay by their dma_
-# ports in the south-east corner. Left free, they were drawn towards the centre
-# and missed the ports' 550 ps input delay by 84 ps.
+# Each store row register feeds only the two partitions of its column, so it is
+# kept in the spine between them, over the width of the upper one.
+set column 0
+foreach {group_name pattern} $column_registers {
+  set upper [[$block findInst u_bank$column] getBBox]
+  set lower [[$block findInst u_bank[expr {$column + 4}]] getBBox]
+  set column_region [odb::dbRegion_create $block column_$column]
+  $column_region setRegionType INCLUSIVE
+  odb::dbBox_create $column_region [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]
+  keep_in_region $column_region $group_name $pattern
+  incr column
+}
+
+# The return credits' registers stay by their dma_ ports in the south-east
+# corner. Left free, they and the fill line's were drawn towards the centre and
+# missed the ports' 550 ps input delay by 84 ps.
 set core [$block getCoreArea]
 set east_region [odb::dbRegion_create $block east_corner]
 $east_region setRegionType INCLUSIVE
@@ -72,6 +85,18 @@ odb::dbBox_create $east_region [expr {[$core xMax] - round($edge_strip * $dbu)}]
   [$core xMax] [expr {[$core yMin] + round($east_corner_reach * $dbu)}]
 foreach {group_name pattern} $east_registers {
   keep_in_region $east_region $group_name $pattern
+}
+
+# The fill line's word select and the drain line's capture stand at the east
+# end of the spine, where the fill words and the drain words turn along it.
+# Held in the corner, the select left about 50 ps on the way to column 0.
+set spine_end_region [odb::dbRegion_create $block east_spine_end]
+$spine_end_region setRegionType INCLUSIVE
+set spine_end_half [expr {round($spine_end_reach * $dbu)}]
+odb::dbBox_create $spine_end_region [expr {[$core xMax] - round($edge_strip * $dbu)}] [expr {$centre_y - $spine_end_half}] \
+  [$core xMax] [expr {$centre_y + $spine_end_half}]
+foreach {group_name pattern} $spine_end_registers {
+  keep_in_region $spine_end_region $group_name $pattern
 }
 
 # The store intake's occupancy counts feed rf_st_ready on the west edge and

@@ -47,22 +47,36 @@ set scan_strip_width 10.000
 
 set placement_density 0.70
 
-# spine registers that drive partitions at both ends of the die, placed round
-# the sensor, out to 56 um along the spine and 24 um up and down the middle
-# channel: about 1,200 um2 of rows for their 421 um2
+# the load crossbar's top stage reads and drives partitions at both ends of the
+# die, so it is placed round the sensor, out to 56 um along the spine and 24 um
+# up and down the middle channel
 set centre_registers {
-  store_rows u_store_intake.st_*
   load_stage u_load_crossbar.top_*
 }
 set centre_spine_reach 56.0
 set centre_channel_reach 24.0
 
-# east input registers that feed the spine centre, held by their ports
+# each column's store row register, in the spine in front of its two partitions
+set column_registers {
+  store_column0 u_store_column0.st_*
+  store_column1 u_store_column1.st_*
+  store_column2 u_store_column2.st_*
+  store_column3 u_store_column3.st_*
+}
+
+# east input registers held by their ports
 set east_registers {
-  fill_line u_dma_port.fill_xor*
   return_credits u_dma_port.credits_used*
 }
 set east_corner_reach 24.0
+
+# registers at the east end of the spine: the fill line's word select, and the
+# drain line's capture from every partition
+set spine_end_registers {
+  fill_line u_dma_port.fill_xor*
+  drain_capture u_dma_port.capture_*
+}
+set spine_end_reach 24.0
 
 # store queue occupancy, read by the rf_ and the dma_ ready outputs, from 12 to
 # 42 um east of the die's centre in the south strip
