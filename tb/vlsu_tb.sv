@@ -416,6 +416,8 @@ module vlsu_tb;
   int     core_release_edges = 100;
   int     register_release_edges = 100;
   longint core_reset_count = 0;
+  real    core_reset_at = -1.0;
+  real    register_reset_at = -1.0;
 
   // output history for stability checks
   logic         previous_load_valid = 0;
@@ -686,9 +688,12 @@ module vlsu_tb;
     early_taken = 0;
 
     if (!rst_n) begin
-      if (rf_op_ready || rf_st_ready || dma_fill_ready || dma_drain_ready)
+      // judge the unit's own readies, since a reset asserted after the last capture has already taken them low.
+      // a reset asserted in this very time step is judged 10 ps later in core_reset_assert, once the gating settles
+      if ($realtime != core_reset_at
+          && (dut_rf_op_ready || dut_rf_st_ready || dut_dma_fill_ready || dut_dma_drain_ready))
         fail($sformatf("ready high while rst_n is asserted (op %b st %b fill %b drain %b)",
-                       rf_op_ready, rf_st_ready, dma_fill_ready, dma_drain_ready));
+                       dut_rf_op_ready, dut_rf_st_ready, dut_dma_fill_ready, dut_dma_drain_ready));
       store_rows.delete();
       stores_waiting.delete();
       store_row_valid <= 0;
@@ -949,7 +954,8 @@ module vlsu_tb;
 
   always @(posedge clk_reg) begin
     if (!rst_reg_n) begin
-      if (reg_ack)
+      // the unit's own reg_ack, as for the core readies
+      if ($realtime != register_reset_at && dut_reg_ack)
         fail("reg_ack high while rst_reg_n is asserted");
     end else if (register_release_edges < RELEASE_EDGES) begin
       register_release_edges++;
@@ -1188,6 +1194,7 @@ module vlsu_tb;
 
   // resets
   task automatic core_reset_assert();
+    core_reset_at = $realtime;
     rst_n = 0;
     core_reset_asserted();
     #0.01;
@@ -1206,6 +1213,7 @@ module vlsu_tb;
   endtask
 
   task automatic register_reset_assert();
+    register_reset_at = $realtime;
     rst_reg_n = 0;
     register_aborted = 1;
     reg_req = 0;
