@@ -990,6 +990,8 @@ module vlsu_tb;
   logic [31:0]       register_results [int];
   logic [31:0]       register_last_data = 0;
   bit                register_last_completed = 0;
+  bit                register_last_write = 0;
+  realtime           register_last_acknowledged_at = 0;
   bit                register_completions [int];
 
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -1015,12 +1017,14 @@ module vlsu_tb;
     int waited;
     logic [31:0] read_data;
     bit completed;
+    realtime acknowledged_at;
     forever begin
       @(posedge clk_reg);
       if (register_requests.size() > 0 && rst_reg_n) begin
         request = register_requests.pop_front();
         completed = 0;
         read_data = 0;
+        acknowledged_at = 0;
         register_aborted = 0;
         core_reset_in_access = !rst_n;
         reg_write <= request.write;
@@ -1035,6 +1039,7 @@ module vlsu_tb;
           if (reg_ack && reg_req) begin
             read_data = reg_rdata;
             completed = 1;
+            acknowledged_at = $realtime;
             reg_req <= 0;
             break;
           end
@@ -1064,6 +1069,8 @@ module vlsu_tb;
         register_completions[register_served] = completed;
         register_last_data = read_data;
         register_last_completed = completed;
+        register_last_write = request.write;
+        register_last_acknowledged_at = acknowledged_at;
         if (register_requests.size() == 0)
           register_busy = 0;
       end
@@ -2216,6 +2223,7 @@ module vlsu_tb;
     for (int round = 0; round < 4; round++) begin
       logic [31:0] data;
       bit completed;
+      realtime released_at;
       set_hash(8'(random32()));
       random_traffic(50, 20, 1024);
       fork
@@ -2224,12 +2232,18 @@ module vlsu_tb;
       wait_cycles(random_below(100));
       #(period_ns * real'(random_below(100)) / 100.0);
       both_resets(real'(random_below(3000)) / 100.0, random32()[0]);
+      released_at = $realtime;
       operation_queue.delete();
       fill_queue.delete();
       drain_queue.delete();
       wait_register_result(data, completed);
+
+      // the master starts a queued write only at a clk_reg edge out of reset, so a short wait can leave it
+      // until after the release, and it then lands
+      if (register_last_write && completed && register_last_acknowledged_at > released_at)
+        trim_model = 2'h3;
       wait_idle();
-      expect_register(SENSOR_TRIM, 32'h3, 0);
+      expect_register(SENSOR_TRIM, 32'h3, {30'd0, trim_model});
       check_registers();
       for (int line = 0; line < 1024; line++)
         void'(push_fill(10'(line)));
