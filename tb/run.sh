@@ -28,9 +28,12 @@ for file in "$rtl"/*.sv; do
 done
 sources="$sources $(ls views/sim/*.v views/sim/*.sv 2>/dev/null | tr '\n' ' ')"
 
+# the binary is rebuilt when the sources' names or contents change, not their dates
 binary=$out/obj/vlsu_tb
+stamp=$out/obj/sources.sha256
+digest=$( (echo $sources "$cells" tb/vlsu_tb.sv; cat $sources "$cells" tb/vlsu_tb.sv) | sha256sum | cut -d' ' -f1)
 stale=1
-if [ -x "$binary" ] && [ -z "$(find $sources tb/vlsu_tb.sv -newer "$binary" 2>/dev/null)" ]; then
+if [ -x "$binary" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   stale=0
 fi
 
@@ -44,6 +47,9 @@ if [ $stale -eq 1 ] && ! timeout 1200 verilator --binary --timing -j "$threads" 
   tail -40 "$out/build.log"
   echo "build failed"
   exit 1
+fi
+if [ $stale -eq 1 ]; then
+  echo "$digest" > "$stamp"
 fi
 
 failures=0
