@@ -60,8 +60,7 @@
       "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=backpressure +seed=10",
       "+test=random +seed=11",
-      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_both +seed=21 +verilator+rand+reset+2 +verilator+seed+21"
+      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2250,6 +2250,49 @@ module vlsu_tb;
       random_traffic(30, 20, 1024);
       wait_idle();
     end
+
+    // rst_n 6 ps before a clk edge, with a trim write either done or still queued
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] data;
+      bit completed;
+      bit core_first;
+      bit write_queued;
+      realtime released_at;
+      core_first = round % 2 == 0;
+      write_queued = round < 2;
+      set_hash(8'(random32()));
+      if (!write_queued) begin
+        register_write(SENSOR_TRIM, 32'h3);
+        trim_model = 2'h3;
+      end
+      wait_idle();
+
+      // the readies captured at the falling edge are still high at the next rising edge. rst_reg_n, when it
+      // comes first, is asserted 10 ps earlier so that rst_n still falls 6 ps before that edge
+      @(posedge clk_reg);
+      @(posedge clk);
+      #(period_ns - (core_first ? 0.006 : 0.016));
+
+      // a write queued here is started only at a clk_reg edge out of reset, after the release
+      if (write_queued) begin
+        fork
+          register_access(1, SENSOR_TRIM, 32'h3, data, completed);
+        join_none
+      end
+      both_resets(0.0, core_first);
+      released_at = $realtime;
+
+      if (write_queued) begin
+        wait_register_result(data, completed);
+        if (!completed || !register_last_write || register_last_acknowledged_at <= released_at)
+          fail($sformatf("queued trim write across both resets (%s first): completed %b, ack %0.3f ns, release %0.3f ns",
+                         core_first ? "rst_n" : "rst_reg_n", completed, register_last_acknowledged_at, released_at));
+        trim_model = 2'h3;
+      end
+      wait_idle();
+      expect_register(SENSOR_TRIM, 32'h3, write_queued ? 32'h3 : 32'h0);
+      check_registers();
+    end
   endtask
 
   task automatic test_backpressure();
