@@ -199,6 +199,19 @@ set ::clock_tree_built 1
 read_step constraints [list read_sdc constraints/vlsu.sdc]
 set_propagated_clock [all_clocks]
 
+# The timer passes no clock edge through a clock gate whose test enable is held
+# high, so in shift the enable's constant goes to the flops' scan enables alone
+# and the gates' test enables stay free, which leaves every gate passing.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
+  if {![llength $scan_enables]} {
+    fail "no scan enable pins on the flops"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "flat: shift, scan enable held high on [llength $scan_enables] flops"
+}
+
 # memory derates, as in the partition's constraints
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
