@@ -32,8 +32,8 @@ bench:
 
 # function checks of both levels through the sign-off command
 signoff-function:
-	$(SIGNOFF) run signoff/vlsu.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/vlsu_bank.toml --only lock,design
+	$(SIGNOFF) run signoff/vlsu.toml --only lock,design,bench,mutants,coverage --out build/signoff/vlsu.function
+	$(SIGNOFF) run signoff/vlsu_bank.toml --only lock,design --out build/signoff/vlsu_bank.function
 
 # constraints and taps before routing
 signoff-early-bank: $(BANK_DIR)/4_place.def
