@@ -284,8 +284,14 @@ Changes to the plan
    * - The 64 lanes of the whole unit still cross the middle of the spine:
        about 1,760 nets at the centre against about 1,000 tracks within 20 um
        of the spine, whatever the placement of the registers, with the
-       ``rf_`` ports west and the ``dma_`` ports east.
+       ``rf_`` ports west and the ``dma_`` ports east. At the centre the
+       sensor closes M1 to M5 and its supply pins take a third of its M6,
+       which leaves about 400 tracks there. The buses can reach the M6 over
+       the partitions beyond their pin rows only on M7 across the
+       partitions' spine edges, where the 792 pins of each partition already
+       take about 97% of the M7 tracks that the router counts (run vlsu_07).
      - serious
-     - *open*: the through buses must leave the spine band for M6 over the
-       partitions beyond their pin rows
+     - *open*: the pins need more edge than the 70 um spine edge, for
+       example pins also on the long edges beside the spine end, or a
+       floorplan that turns the long edges to the spine
      - the top's global route (*open*)

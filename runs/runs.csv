@@ -30,3 +30,9 @@ vlsu_06,2026-12-25,1e492e9,vlsu,cts,-0.0857,-1.225,0.0047,,,,placement parasitic
 vlsu_06,2026-12-25,1e492e9,vlsu,global_route,-0.3015,-116.76,-0.0677,217001,,,23.1% of the die over capacity; not repaired
 vlsu_06,2026-12-25,80e805d,vlsu,route,,,,,879296,,detailed routing stopped after its first pass: 336519 shorts on M6 and 263091 on M7
 vlsu_06,2026-12-25,80e805d,vlsu,signoff,-0.1621,,-0.0186,,879296,,not signed off: routing, lvs, drc, slack, electrical, clocks fail; power and ir did not run
+vlsu_07,2026-12-25,9fce71c,vlsu,place,-0.0473,-0.687,,143395,,,column st_data registers; fill and drain words by bank; 19.8% of the die above 100%; trials in the run record
+vlsu_07,2026-12-25,9fce71c,vlsu,cts,-0.1431,-7.267,0.0036,,,,worst path dma_return_ready to the return queue's entry clock gates
+vlsu_07,2026-12-25,9fce71c,vlsu,global_route,-0.3105,-77.736,-0.0551,109431,,,20.4% of the die above 100%; not repaired
+vlsu_07,2026-12-25,9fce71c,vlsu,route,,,,,508453,,detailed routing stopped after its first pass: 159789 shorts on M7 and 141888 on M6
+vlsu_07,2026-12-25,9fce71c,vlsu,signoff,-0.2139,,-0.0080,,146520,12838,not signed off: routing, lvs, drc, slack, ir, levels open; design failed on a 13th bench run (since folded into reset_both); electrical and record pass
+vlsu_bank_07,2026-12-25,6d9c027,vlsu_bank,signoff,0.0730,0,0.0087,,0,2789.5,SIGNOFF PASS again on the unchanged layout with the unit's bench of the column store registers

@@ -1,4 +1,22 @@
 name,figure,value
+vlsu,bench_elements_per_kcycle,8051
+vlsu,bench_elements_per_kcycle_lls,8102
+vlsu,bench_elements_per_kcycle_ls,8000
+vlsu,bench_max_issue_cycles,8
+vlsu,bench_max_load_latency_cycles,29
+vlsu,cell_area_um2,12837.8
+vlsu,core_area_um2,101825
+vlsu,die_area_um2,102599
+vlsu,excepted_endpoints,960
+vlsu,exceptions,12
+vlsu,hold_slack_ns,-0.007966
+vlsu,max_delays_ns,11
+vlsu,period_ns,1
+vlsu,power_mw,25.2512
+vlsu,setup_slack_ns,-0.213935
+vlsu,synth_cells,44995
+vlsu,timed_endpoints,79468
+vlsu,wire_length_um,1.67515e+06
 vlsu_bank,bench_elements_per_kcycle,8051
 vlsu_bank,bench_elements_per_kcycle_lls,8102
 vlsu_bank,bench_elements_per_kcycle_ls,8000
