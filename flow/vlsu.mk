@@ -4,7 +4,7 @@ TOP_RTL = $(sort $(wildcard rtl/*.sv))
 TOP_BLOCK_LEFS = $(BANK_DIR)/vlsu_bank.lef views/thermal_droop_sensor.lef
 TOP_BLOCK_LIBS = $(BANK_DIR)/vlsu_bank_ss.lib views/thermal_droop_sensor_ss.lib
 TOP_THREADS ?= 8
-$(TOP_DIR)/%: THREADS = $(TOP_THREADS)
+$(TOP_DIR)/%: override THREADS = $(TOP_THREADS)
 TOP_ENV = DESIGN=vlsu RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
   BLOCK_LEFS="$(TOP_BLOCK_LEFS)" BLOCK_LIBS="$(TOP_BLOCK_LIBS)"
 TOP_COMMON = flow/common/kit.tcl flow/common/settings.tcl flow/vlsu/settings.tcl $(TOP_SDC) \

@@ -5,7 +5,7 @@ BANK_RTL = $(sort $(wildcard rtl/vlsu_bank*.sv)) rtl/vlsu_store_queue.sv \
   rtl/vlsu_clock_gate.sv rtl/vlsu_sync.sv rtl/vlsu_reset_sync.sv
 # thread count pinned, since it is part of every stage's input hash
 BANK_THREADS ?= 6
-$(BANK_DIR)/%: THREADS = $(BANK_THREADS)
+$(BANK_DIR)/%: override THREADS = $(BANK_THREADS)
 BANK_ENV = DESIGN=vlsu_bank RESULTS_DIR=$(BANK_DIR) SDC_FILE=$(BANK_SDC) THREADS=$(THREADS)
 BANK_COMMON = flow/common/kit.tcl flow/common/settings.tcl flow/vlsu_bank/settings.tcl $(BANK_SDC)
 

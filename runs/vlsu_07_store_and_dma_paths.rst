@@ -167,4 +167,7 @@ cases that random seeds had found (a reset asserted 6 ps before a clock edge,
 and a register write still queued when both resets come); both are now
 directed steps of the reset_both run, and ``make signoff-function`` passes
 lock, design, bench, coverage and mutants at 63703a0 with the same two
-surviving mutants as before.
+surviving mutants as before. The partition's own run was stopped during the
+top's run, so levels failed there; the partition's run then passed again on
+the GDS that the top merges (at 6d9c027), and ``--only levels`` on the top
+passed after it.

@@ -25,7 +25,7 @@ estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, the rest not applicable), again on the GDS that the top merges | vlsu_bank_07 at 1e492e9, again at 380c03b and, with the unit's bench of the column store registers, at 6d9c027 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, LVS (1,563 shorted net groups), DRC (10 of 13 rules), slack, drop and levels open; design failed on a 13th bench run, since removed (lock, design, bench, coverage and mutants pass again at 63703a0); the other 21 checks pass, electrical and record among them (see Status) | vlsu_07, layout at 9fce71c |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, LVS (1,563 shorted net groups), DRC (10 of 13 rules), slack and drop open; levels passes once the partition's run has judged the GDS that the top merges (`--only levels` after vlsu_bank's run at 6d9c027); design failed on a 13th bench run, since removed (lock, design, bench, coverage and mutants pass again at 63703a0); the other 21 checks pass, electrical and record among them (see Status) | vlsu_07, layout at 9fce71c |
 | sustained rate, L,S and L,L,S mixes | at least 7,500 elements per 1,000 cycles | 8,051 (L,S 8,000; L,L,S 8,102) | bench `test=workload`, sign-off runs vlsu_bank_07 and vlsu_07 |
 | load latency, 64-element permuted load | at most 29 cycles from acceptance | 29 | same |
 | issue cycles, 64-element permuted operation | at most 8 | 8 | same |
@@ -156,4 +156,5 @@ top's sign-off run) and `make vlsu-feed-points` (the committed feed points
 against the grid). `build/` should be a link to a folder outside the checkout.
 The thread count of each level's stages is pinned (`BANK_THREADS`,
 `TOP_THREADS`) and is part of every stage's input hash; a `THREADS=` on the
-make command line overrides both and reruns every stage.
+make command line sets the threads of the checks (flat timing, equivalence,
+scan simulation) and leaves the stages' counts as they are.
