@@ -36,3 +36,4 @@ vlsu_07,2026-12-25,9fce71c,vlsu,global_route,-0.3105,-77.736,-0.0551,109431,,,20
 vlsu_07,2026-12-25,9fce71c,vlsu,route,,,,,508453,,detailed routing stopped after its first pass: 159789 shorts on M7 and 141888 on M6
 vlsu_07,2026-12-25,9fce71c,vlsu,signoff,-0.2139,,-0.0080,,146520,12838,not signed off: routing, lvs, drc, slack, ir, levels open; design failed on a 13th bench run (since folded into reset_both); electrical and record pass
 vlsu_bank_07,2026-12-25,6d9c027,vlsu_bank,signoff,0.0730,0,0.0087,,0,2789.5,SIGNOFF PASS again on the unchanged layout with the unit's bench of the column store registers
+vlsu_07,2026-12-25,8ea9fc5,vlsu,flat,-0.2139,,-0.0080,,,,both levels flat with sign-off's extraction; func SS setup -213.9 ps; FF hold -8.0 ps; shift passes at SS; insertion 462.2 ps and skew 71.4 ps at SS

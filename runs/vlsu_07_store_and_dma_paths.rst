@@ -171,3 +171,20 @@ surviving mutants as before. The partition's own run was stopped during the
 top's run, so levels failed there; the partition's run then passed again on
 the GDS that the top merges (at 6d9c027), and ``--only levels`` on the top
 passed after it.
+
+Flat timing of both levels, with the sign-off command's extraction of this
+layout (SS and FF files, since the flow's own extraction refuses it) and the
+partition's routed netlist and SPEF for every copy::
+
+   flat: func slow setup worst -213.9 ps, across partition boundaries -193.3 ps
+   flat: func slow hold worst 3.6 ps, across partition boundaries 110.2 ps
+   flat: clk insertion 462.2 ps at u_bank1/u_control.g_sram[3].u_sram.u_macro/clk, ..., skew 71.4 ps, 37421 sinks
+   flat: func fast setup worst 65.9 ps, across partition boundaries 272.8 ps
+   flat: func fast hold worst -8.0 ps, across partition boundaries 38.3 ps
+   flat: clk insertion 330.8 ps at u_sensor/clk, ..., skew 82.5 ps, 37421 sinks
+   flat: PASS shift slow
+   flat: shift fast hold worst -8.0 ps, across partition boundaries 38.3 ps
+
+In shift, the check now holds the scan enable high on the flops alone, so
+that every clock gate passes the clock in the timer; run 06 had left 26,352
+clock pins without an arrival there.

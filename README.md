@@ -38,8 +38,8 @@ estimates.
 | top setup and hold, extracted by sign-off on the unfinished routing | at least 0 | setup -213.9 ps at SS, output setup -6.7 ps, hold -8.0 ps at FF | vlsu_07, layout at 9fce71c |
 | top clocks (sign-off, registers of the top, partitions by their views) | built tree, port registers within 30 ps of the mean | passed: 418.8 ps mean arrival at SS, 45.6 ps skew, 19.8 ps port skew | vlsu_07, layout at 9fce71c |
 | top static IR drop | at most 1.5% (share of 2%) | 3.27% on VDD, 3.61% on VSS, worst round the sensor | vlsu_07, layout at 9fce71c |
-| flat setup and hold, both levels, top with sign-off's extraction of its unfinished routing | at least 0 | func SS setup -162.1 ps (across a partition boundary), hold +0.7 ps; func FF setup +37.4 ps, hold -29.9 ps | `make flat-timing FLAT_STAGE=final` with `FLAT_TOP_SPEF` set to the sign-off run's `parasitics/SS.spef`, vlsu_06 at 380c03b |
-| insertion from `clk` to every clock pin | at most 595 ps, skew at most 100 ps | 453.5 ps at most, 76.6 ps skew at SS; 322.5 ps, 77.1 ps at FF (func, flat, on the unfinished routing) | `make flat-timing FLAT_STAGE=final`, vlsu_06 at 380c03b |
+| flat setup and hold, both levels, top with sign-off's extraction of its unfinished routing | at least 0 | func SS setup -213.9 ps (-193.3 ps across a partition boundary), hold +3.6 ps; func FF setup +65.9 ps, hold -8.0 ps; shift passes at SS and misses hold by 8.0 ps at FF | `make flat-timing FLAT_STAGE=final` with `FLAT_TOP_SPEF` set to the sign-off run's `parasitics/SS.spef` and `FF.spef`, vlsu_07 at 8ea9fc5 |
+| insertion from `clk` to every clock pin | at most 595 ps, skew at most 100 ps | 462.2 ps at most, 71.4 ps skew at SS; 330.8 ps, 82.5 ps at FF (flat, on the unfinished routing, all 37,421 sinks) | `make flat-timing FLAT_STAGE=final`, vlsu_07 at 8ea9fc5 |
 | SLVT share of cells | at most 28% | partition 6.8%, top 8.0%, unit 7.2% | `make vt-share` on both final layouts, vlsu_bank_07 and vlsu_07 |
 | partition utilization, outline | 54% on 1:2 | 54.4% at the floorplan, 62.1% routed with clock tree, repair and hold buffers; 69.66 x 139.32 um | floorplan check; vlsu_bank_07 |
 | plain top channels | at most 12 um | at most 12 um, sensor site exempt | floorplan check, `make vlsu-check`, vlsu_07 (9fce71c) |
