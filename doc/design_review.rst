@@ -291,7 +291,8 @@ Changes to the plan
        partitions' spine edges, where the 792 pins of each partition already
        take about 97% of the M7 tracks that the router counts (run vlsu_07).
      - serious
-     - *open*: the pins need more edge than the 70 um spine edge, for
-       example pins also on the long edges beside the spine end, or a
-       floorplan that turns the long edges to the spine
+     - *open*: the pins need more edge than the 70 um spine edge. A third
+       of them on the long edges beside the spine end moved the crowding
+       into the vertical channels (run vlsu_07); a floorplan that turns the
+       long edges to the spine has not been tried.
      - the top's global route (*open*)

@@ -109,6 +109,12 @@ Trials judged at the placement's global route, not kept:
      - 109,325
      - 24.2%
      - -74.2 ps
+   * - the partition's 206 load crossbar and reorder pins on its long
+       edges, 2 to 40 um from the spine end (ld and rob_data right, lane
+       left), the other 585 in the grid
+     - 108,980
+     - 22.2%
+     - -42.5 ps
 
 The second trial tested whether the timing-driven placement's 32,000
 repeaters came from estimating long nets on the lower layers: giving them
@@ -129,9 +135,17 @@ tree database with the router's margin on M7 taken from 15% to none, a
 diagnosis and not a setting for the flow, cut M7's overflow from 33,815 to
 3,862 tracks and the total from 109,431 to 63,299, while M6's stayed at
 24,564: M7 over the pin rows is short by about a seventh, and M6 along the
-spine by more. The review table carries both as open. Not tried here: pins on the partitions' long edges beside the
-spine end, or a floorplan in which the partitions' long edges face the
-spine, both changes of the plan.
+spine by more. The review table carries both as open.
+
+Pins on the partitions' long edges beside the spine end were tried once, at
+placement, from a copy of the partition's pin script (the last trial in the
+table, not signed off and not kept). The largest overflow of a routing cell
+fell from 28 to 17 tracks, but 22% of the die stayed above capacity: the
+pins moved the wires from M7 over the spine edge into the vertical channels,
+which are 6 to 12 um wide and already hold repeaters, and the reorder RAM at
+the partition's left edge leaves 36 of the pins there 24 tracks to get out.
+A floorplan in which the partitions' long edges face the spine, a change of
+the plan, was not tried.
 
 The flow's extraction refuses the shorted layout (35,148 faults), as in
 run 06.

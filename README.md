@@ -76,9 +76,10 @@ Open, each with its figure in `signoff/pending`:
   tracks they take almost entirely (97% after the router's margin), so the
   buses cannot climb over the partitions to the M6 beyond the pin rows as
   the plan intends, and at the centre the sensor leaves about 400 M6 tracks
-  within 20 um of the spine. Pins on the partitions' long edges, or a
-  floorplan that turns the long edges to the spine, would change the plan
-  and have not been tried. The top's layout picture
+  within 20 um of the spine. Some of the pins on the partitions' long
+  edges were tried once at placement and moved the crowding into the
+  vertical channels; a floorplan that turns the long edges to the spine, a
+  change of the plan, has not been tried. The top's layout picture
   ([doc/vlsu_layout.png](doc/vlsu_layout.png), run vlsu_07, made by `make
   vlsu-layout-picture`) shows the M6 and M7 wiring over the spine and
   across the partitions' spine ends.
