@@ -38,6 +38,18 @@ proc keep_in_region {region group_name pattern} {
   puts "place: [llength $registers] registers of $pattern and [llength $inverters] inverters in [$region getName]"
 }
 
+# a region of boxes, each {x0 y0 x1 y1} in database units, holding groups of registers
+proc keep_in_boxes {region_name boxes groups} {
+  set region [odb::dbRegion_create [ord::get_db_block] $region_name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach {group_name pattern} $groups {
+    keep_in_region $region $group_name $pattern
+  }
+}
+
 # The load crossbar's top stage reaches partitions at both ends of the die, so
 # it is kept round the sensor at the centre of the spine, in the spine on both
 # sides of it and the middle channel above and below it.
@@ -50,17 +62,13 @@ set spine_half [expr {round(($spine / 2 + $centre_shift_y) * $dbu)}]
 set channel_half [expr {round(($middle_channel / 2 + $centre_shift_x) * $dbu)}]
 set spine_reach [expr {round($centre_spine_reach * $dbu)}]
 set channel_reach [expr {round($centre_channel_reach * $dbu)}]
-set centre_region [odb::dbRegion_create $block spine_centre]
-$centre_region setRegionType INCLUSIVE
-odb::dbBox_create $centre_region [expr {$centre_x - $spine_reach}] [expr {$centre_y - $spine_half}] \
-  [expr {$centre_x + $spine_reach}] [expr {$centre_y + $spine_half}]
-odb::dbBox_create $centre_region [expr {$centre_x - $channel_half}] [expr {$centre_y + $spine_half}] \
-  [expr {$centre_x + $channel_half}] [expr {$centre_y + $spine_half + $channel_reach}]
-odb::dbBox_create $centre_region [expr {$centre_x - $channel_half}] [expr {$centre_y - $spine_half - $channel_reach}] \
-  [expr {$centre_x + $channel_half}] [expr {$centre_y - $spine_half}]
-foreach {group_name pattern} $centre_registers {
-  keep_in_region $centre_region $group_name $pattern
-}
+keep_in_boxes spine_centre [list \
+  [list [expr {$centre_x - $spine_reach}] [expr {$centre_y - $spine_half}] \
+    [expr {$centre_x + $spine_reach}] [expr {$centre_y + $spine_half}]] \
+  [list [expr {$centre_x - $channel_half}] [expr {$centre_y + $spine_half}] \
+    [expr {$centre_x + $channel_half}] [expr {$centre_y + $spine_half + $channel_reach}]] \
+  [list [expr {$centre_x - $channel_half}] [expr {$centre_y - $spine_half - $channel_reach}] \
+    [expr {$centre_x + $channel_half}] [expr {$centre_y - $spine_half}]]] $centre_registers
 
 # Each store row register feeds only the two partitions of its column, so it is
 # kept in the spine between them, over the width of the upper one.
@@ -68,10 +76,8 @@ set column 0
 foreach {group_name pattern} $column_registers {
   set upper [[$block findInst u_bank$column] getBBox]
   set lower [[$block findInst u_bank[expr {$column + 4}]] getBBox]
-  set column_region [odb::dbRegion_create $block column_$column]
-  $column_region setRegionType INCLUSIVE
-  odb::dbBox_create $column_region [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]
-  keep_in_region $column_region $group_name $pattern
+  keep_in_boxes column_$column [list [list [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]] \
+    [list $group_name $pattern]
   incr column
 }
 
@@ -79,38 +85,24 @@ foreach {group_name pattern} $column_registers {
 # corner. Left free, they and the fill line's were drawn towards the centre and
 # missed the ports' 550 ps input delay by 84 ps.
 set core [$block getCoreArea]
-set east_region [odb::dbRegion_create $block east_corner]
-$east_region setRegionType INCLUSIVE
-odb::dbBox_create $east_region [expr {[$core xMax] - round($edge_strip * $dbu)}] [$core yMin] \
-  [$core xMax] [expr {[$core yMin] + round($east_corner_reach * $dbu)}]
-foreach {group_name pattern} $east_registers {
-  keep_in_region $east_region $group_name $pattern
-}
+keep_in_boxes east_corner [list [list [expr {[$core xMax] - round($edge_strip * $dbu)}] [$core yMin] \
+  [$core xMax] [expr {[$core yMin] + round($east_corner_reach * $dbu)}]]] $east_registers
 
 # The fill line's word select and the drain line's capture stand at the east
 # end of the spine, where the fill words and the drain words turn along it.
 # Held in the corner, the select left about 50 ps on the way to column 0.
-set spine_end_region [odb::dbRegion_create $block east_spine_end]
-$spine_end_region setRegionType INCLUSIVE
 set spine_end_half [expr {round($spine_end_reach * $dbu)}]
-odb::dbBox_create $spine_end_region [expr {[$core xMax] - round($edge_strip * $dbu)}] [expr {$centre_y - $spine_end_half}] \
-  [$core xMax] [expr {$centre_y + $spine_end_half}]
-foreach {group_name pattern} $spine_end_registers {
-  keep_in_region $spine_end_region $group_name $pattern
-}
+keep_in_boxes east_spine_end [list [list [expr {[$core xMax] - round($edge_strip * $dbu)}] \
+  [expr {$centre_y - $spine_end_half}] [$core xMax] [expr {$centre_y + $spine_end_half}]]] $spine_end_registers
 
 # The store intake's occupancy counts feed rf_st_ready on the west edge and
 # dma_fill_ready on the east through logic alone, with 570 and 420 ps for it.
 # They are held in the south strip east of the middle channel, which meets both;
 # left in the western channel beside the intake, they missed the east by 67 ps.
-set occupancy_region [odb::dbRegion_create $block south_occupancy]
-$occupancy_region setRegionType INCLUSIVE
 lassign $occupancy_offsets west_offset east_offset
-odb::dbBox_create $occupancy_region [expr {$centre_x + round($west_offset * $dbu)}] [$core yMin] \
-  [expr {$centre_x + round($east_offset * $dbu)}] [expr {[$core yMin] + round($occupancy_height * $dbu)}]
-foreach {group_name pattern} $occupancy_registers {
-  keep_in_region $occupancy_region $group_name $pattern
-}
+keep_in_boxes south_occupancy [list [list [expr {$centre_x + round($west_offset * $dbu)}] [$core yMin] \
+  [expr {$centre_x + round($east_offset * $dbu)}] [expr {[$core yMin] + round($occupancy_height * $dbu)}]]] \
+  $occupancy_registers
 
 set_global_routing_layer_adjustment M2-M5 $lower_layer_adjustment
 set_global_routing_layer_adjustment $bus_layers $bus_layer_adjustment
