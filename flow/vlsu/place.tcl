@@ -9,18 +9,6 @@ set block [ord::get_db_block]
 # repair_design buffers its tree for slew and fanout.
 set_case_analysis 0 [get_ports scan_en]
 
-# partition nets on the bus layers; the clock is left to the tree
-set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master" *] \
-  -filter "direction != internal"]
-set bus_nets {}
-foreach net [get_nets -of_objects $partition_pins] {
-  if {[get_full_name $net] ni {clk scan_en}} {
-    lappend bus_nets $net
-  }
-}
-route_on_layers $bus_nets $bus_layers
-puts "place: [llength $bus_nets] partition nets on $bus_layers"
-
 # Registers, with the inverters on their outputs, as database instances.
 # The scan flops have only QN, and a free inverter went to the farthest load:
 # a top stage lane's went to the return queue in the east strip, and its wire
@@ -168,20 +156,6 @@ source flow/common/scan_stitch.tcl
 
 # the chains' end inverters are new cells
 global_connect
-
-# long nets join the buses before they are buffered
-set long_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set box [$net getTermBBox]
-  if {max([$box dx], [$box dy]) > $long_net_span * [$block getDbUnitsPerMicron]} {
-    lappend long_nets [get_nets [$net getName]]
-  }
-}
-route_on_layers $long_nets $bus_layers
-puts "place: [llength $long_nets] nets over $long_net_span um on $bus_layers"
 
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]

@@ -94,10 +94,13 @@ set occupancy_registers {
 set occupancy_offsets {12.0 42.0}
 set occupancy_height 5.4
 
-# nets to the partitions, and any longer than one partition width once placed,
-# are estimated and routed on the bus layers
+# Over the partitions the top has only M6 and M7, which the wiring budget
+# counts. No net is held to them. Held there, the nets to the partitions and
+# every net longer than 70 um gave each repeater in a channel a via stack from
+# M1 to M6 and M7 at both pins, and detailed routing rested with over 200,000
+# violations in the channels (runs vlsu_09 to vlsu_19); free, the route closed
+# (run vlsu_19).
 set bus_layers M6-M7
-set long_net_span 70.0
 
 # M6 and M7 carry long straight buses, which detailed routing packs more tightly
 set lower_layer_adjustment 0.25
