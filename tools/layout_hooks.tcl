@@ -8,3 +8,17 @@ proc check_routed_wiring {drc_file} {
   check_wiring
   detailed_route -check_only -output_drc $drc_file
 }
+
+# The layout tool's trial detailed routing of a copy of the global route: the
+# violations that it expects and the crowded places, worst first, in a file
+proc report_routability {report_file} {
+  check_routability -allow_congestion -report_file $report_file
+}
+
+# Setup, hold and slew repair on the extracted parasitics of a routed layout,
+# with detailed routing after each round, then the router's last markers mended
+proc repair_routed_layout {extraction_rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $extraction_rules]
+  puts "eco: [finish_route] markers left"
+}
