@@ -12,7 +12,16 @@ proc check_routed_wiring {drc_file} {
 # The layout tool's trial detailed routing of a copy of the global route: the
 # violations that it expects and the crowded places, worst first, in a file
 proc report_routability {report_file} {
-  check_routability -allow_congestion -report_file $report_file
+  set routes [check_routability -allow_congestion -report_file $report_file]
+  set channel [open $report_file]
+  set expected 0
+  set places 0
+  foreach {match count} [regexp -all -inline {comment: (\d+) violations} [read $channel]] {
+    incr expected $count
+    incr places
+  }
+  close $channel
+  puts "routability: [expr {$routes ? {routes} : {does not route}}], $expected violations expected in $places crowded places"
 }
 
 # Setup, hold and slew repair on the extracted parasitics of a routed layout,
