@@ -76,10 +76,11 @@ TOP_LATE_ENV = DESIGN=vlsu RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) THREADS=$(
 TOP_LATE_COMMON = flow/common/kit.tcl flow/common/settings.tcl flow/common/corners.tcl flow/vlsu/settings.tcl \
   $(TOP_SDC) $(TOP_CORNER_VIEWS)
 
-.PHONY: vlsu-cts vlsu-global-route vlsu-route vlsu-final vlsu-gds
+.PHONY: vlsu-cts vlsu-global-route vlsu-route vlsu-eco vlsu-final vlsu-gds
 vlsu-cts: $(TOP_DIR)/5_cts.odb
 vlsu-global-route: $(TOP_DIR)/6_global_route.odb
 vlsu-route: $(TOP_DIR)/6_route.odb
+vlsu-eco: $(TOP_DIR)/6_eco.odb
 vlsu-final: $(TOP_DIR)/final.def
 vlsu-gds: $(TOP_DIR)/final.gds
 
@@ -100,8 +101,22 @@ $(TOP_DIR)/6_route.odb: LAYOUT_TIME_LIMIT = 10800
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.inputs
 	$(TOP_LATE_ENV) $(call layout_stage,flow/vlsu/route.tcl,$(TOP_DIR)/logs/6_route.log)
 
-$(TOP_DIR)/final.inputs: $(TOP_DIR)/6_route.odb always
-	$(call stage_inputs,$@,$(TOP_DIR)/6_route.odb $(TOP_LATE_COMMON) tools/layout_hooks.tcl flow/vlsu/finish.tcl,$(TOP_LATE_ENV))
+# the layout tool's trial detailed routing of the global route, which reports
+# what detailed routing would leave; it judges a layout and passes or fails nothing
+.PHONY: vlsu-routability
+vlsu-routability: $(TOP_DIR)/6_global_route.odb flow/vlsu/routability.tcl
+	$(TOP_LATE_ENV) $(call layout_stage,flow/vlsu/routability.tcl,$(TOP_DIR)/logs/6_routability.log)
+	grep -h "^routability:" $(TOP_DIR)/logs/6_routability.log
+
+# the ECO stage: the last timing misses and rule markers, mended on the routed database
+$(TOP_DIR)/eco.inputs: $(TOP_DIR)/6_route.odb always
+	$(call stage_inputs,$@,$(TOP_DIR)/6_route.odb $(TOP_LATE_COMMON) tools/layout_hooks.tcl flow/vlsu/eco.tcl,$(TOP_LATE_ENV))
+$(TOP_DIR)/6_eco.odb: LAYOUT_TIME_LIMIT = 10800
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.inputs
+	$(TOP_LATE_ENV) $(call layout_stage,flow/vlsu/eco.tcl,$(TOP_DIR)/logs/6_eco.log)
+
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/6_eco.odb always
+	$(call stage_inputs,$@,$(TOP_DIR)/6_eco.odb $(TOP_LATE_COMMON) tools/layout_hooks.tcl flow/vlsu/finish.tcl,$(TOP_LATE_ENV))
 $(TOP_DIR)/final.def $(TOP_DIR)/final.odb $(TOP_DIR)/final.v &: $(TOP_DIR)/final.inputs
 	$(TOP_LATE_ENV) $(call layout_stage,flow/vlsu/finish.tcl,$(TOP_DIR)/logs/7_final.log)
 
