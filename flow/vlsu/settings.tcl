@@ -2,7 +2,7 @@
 # spines; the west column in R0 and MX, the east column mirrored in MY and
 # R180, so that every partition's crossbar end faces the middle channel
 set partition_master vlsu_bank
-set west_east_strip 8.976
+set west_east_strip 8.880
 set spine 12.000
 set back_channel 12.000
 set middle_channel 12.000
@@ -12,11 +12,15 @@ set core_margin 0.540
 # body: the west column moves up and the east column down, the second row
 # left and the third row right. Columns stand on the 0.048 um M5 pitch, so
 # the partitions' M5 pins fall on the top's tracks in both mirror images, and
-# the sensor stands on the M6 pitch.
+# the sensor stands on the M6 pitch. The turn leaves 88 nm or more between
+# the sensor and each partition, whose M1 to M5 obstructions need 72 nm as
+# wide metal: at 3.024 and 3.040 um they stood 12 to 56 nm apart, and
+# detailed routing marked them (run vlsu_19). The strips shrink by as much,
+# so that none is wider than 12 um after the turn.
 set sensor_master thermal_droop_sensor
-set centre_shift_x 3.024
-set centre_shift_y 3.040
-set north_south_strip 8.960
+set centre_shift_x 3.120
+set centre_shift_y 3.104
+set north_south_strip 8.896
 set column_pitch 0.048
 set sensor_pitch 0.064
 set sensor_halo 4.000
