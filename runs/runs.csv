@@ -83,3 +83,7 @@ vlsu_17,2026-12-26,11789ef,vlsu,global_route,-0.0853,,,1802,,,"M7 1207, M6 272; 
 vlsu_16,2026-12-26,bc9ea8c,vlsu,route,,,,,237119,,"a measurement on a copy, started with 800 tracks over after the tree: the router rested after two starts; 74278 M6 shorts, 34262 V6 cut spacing, 31778 M7 shorts, along both spines, the back channel's east half and the middle channel north of the sensor"
 vlsu_18,2026-12-26,650562e,vlsu,route,,,,59333,300250,,"trial, not kept: half of M6 and M7 held back in the global route over each partition's 15 um pin band; the route after the tree overflowed by 59333 tracks (M7 49255) and detailed routing rested at 300250, so the demand over the pin bands exceeds half their tracks"
 vlsu_bank_11,2026-12-26,144fa26,vlsu_bank,signoff,0.0430,0,0.0176,,0,,"SIGNOFF PASS: 28 passed; six pairs of 0.408 um M5 straps every 1.35 um over the reorder RAM; drop 0.461% and 0.448% at a 256x64 SRAM (1.33% at the reorder RAM before); 153 feed points a rail"
+vlsu_19d,2026-12-26,8f09d7e,vlsu,route,-0.6366,,,1125,225841,,"trial on run 17's flow: the partition's edge traffic in two pin rows over its far end; trial routing expected 417470 violations (run 17: 471408); detailed routing rested at 225841; setup at the global route, not repaired"
+vlsu_19j,2026-12-26,8f09d7e,vlsu,route,-0.1230,,,328,14,,"trial: the top's held nets on M2 to M7, partition unchanged; trial routing expected 15432; detailed routing closed in 7 rounds to 14 markers, all between partition and sensor obstructions 12 to 56 nm apart"
+vlsu_19k,2026-12-26,8f09d7e,vlsu,global_route,,,,,,,"trial: no net held to any layer; trial routing expected 15063 violations, 0.8 a net; kept as 5d15cc6"
+vlsu_19m,2026-12-26,8f09d7e,vlsu,route,,,,,0,,"trial k with the central partitions turned 0.1 um further from the sensor (e65ed4c): detailed routing closed to no marker in 16 minutes"
