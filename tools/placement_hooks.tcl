@@ -4,3 +4,8 @@
 proc repair_setup_without_buffering {{margin 0}} {
   repair_timing -setup -setup_margin $margin -sequence {size swap vt_swap remap}
 }
+
+# setup repair a few cells at a time, buffers included, each step timed
+proc repair_setup_few_cells {{margin 0}} {
+  repair_timing -setup -setup_margin $margin -few_cells
+}
