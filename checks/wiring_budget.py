@@ -804,7 +804,9 @@ def budget(args):
                                              stage_pin_span):
             kept.append((label, box, [name for bank in banks for name in stage_members[bank]]))
     if "east_registers" in settings:
-        kept.append(("east corner", Box(core.x1 - strip, core.y0, core.x1, core.y0 + float(settings["east_corner_reach"])),
+        middle = (core.y0 + core.y1) / 2
+        reach = float(settings["east_control_reach"])
+        kept.append(("east control", Box(core.x1 - strip, middle - reach, core.x1, middle + reach),
                      [name for pattern in settings_list(settings["east_registers"])[1::2]
                       for name in registers_matching(pattern)]))
     if "edge_queues" in settings:

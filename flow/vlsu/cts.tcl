@@ -46,6 +46,7 @@ report_stage 5_cts_tree $repair_corners
 set_case_analysis 0 [get_ports scan_en]
 repair_design
 repair_setup_without_buffering $setup_margin
+repair_setup_few_cells $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -50,7 +50,9 @@ proc other_ports {patterns} {
   return $names
 }
 set_io_pin_constraint -pin_names [other_ports $west_ports] -region left:*
-set_io_pin_constraint -pin_names [other_ports $east_ports] -region right:*
+set middle [expr {double([[$block getDieArea] yCenter]) / $dbu}]
+set_io_pin_constraint -pin_names [other_ports $east_ports] \
+  -region right:[expr {$middle - $east_control_reach}]-[expr {$middle + $east_control_reach}]
 set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
   -exclude top:* -corner_avoidance $port_corner_avoidance

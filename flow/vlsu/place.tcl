@@ -110,12 +110,14 @@ if {$crossbar_stage_site ne "free"} {
 set sensor_box [box_of [get_full_name [get_cells -filter "ref_name == $sensor_master" *]]]
 set centre_x [$sensor_box xCenter]
 
-# The drain and return credits' registers stay by their dma_ ports in the
-# south-east corner. Left free, they and the fill line's were drawn towards the centre and
-# missed the ports' 550 ps input delay by 84 ps.
+# The DMA port's control registers stay by their dma_ ports in the middle of
+# the east edge. Left free, the credits and the fill line's were drawn towards
+# the centre and missed the ports' 550 ps input delay by 84 ps.
 set strip [expr {round($west_east_strip * $dbu)}]
-keep_in_boxes east_corner [list [list [expr {[$core xMax] - $strip}] [$core yMin] \
-  [$core xMax] [expr {[$core yMin] + round($east_corner_reach * $dbu)}]]] $east_registers
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set reach [expr {round($east_control_reach * $dbu)}]
+keep_in_boxes east_control [list [list [expr {[$core xMax] - $strip}] [expr {$middle_y - $reach}] \
+  [$core xMax] [expr {$middle_y + $reach}]]] $east_registers
 
 # The edge queues hold the rows and lines that wait for their ports, so they
 # stay in the strips beside them. Left free, their entries spread over the

@@ -76,12 +76,20 @@ set lane_registers {
 set bank_stage_registers {u_store_crossbar.g_path\[%d\].stage*}
 set sensor_keepaway 25.0
 
-# east input registers held by their ports
+# The DMA port's control registers and the dma_ ports that are not lane
+# buses stand in the east strip within this reach of the die's middle, which
+# the lane buses leave free. Run vlsu_20 placed the credit, drain order and
+# waiting-line registers by the south-east corner, 150 um from
+# dma_return_ready, and missed its paths by 76 ps.
 set east_registers {
   drain_credits u_dma_port.drain_used*
   return_credits u_dma_port.return_used*
+  waiting_lines u_dma_port.lines_waiting*
+  drain_order u_dma_port.drain_xor*
+  read_order u_dma_port.xor_read*
+  write_order u_dma_port.xor_write*
 }
-set east_corner_reach 24.0
+set east_control_reach 24.0
 
 # the edge queues, each in the strip beside its ports
 set edge_queues {
