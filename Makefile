@@ -11,11 +11,12 @@ include flow/checks.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: vlsu_bank-legal help check model-check bench signoff-function signoff-early-bank signoff-early-top model signoff vt-share signoff-bank signoff-top
+.PHONY: vlsu_bank-legal help check model-check bench store-decision-proof signoff-function signoff-early-bank signoff-early-top model signoff vt-share signoff-bank signoff-top
 
 help:
 	@echo "make check       what CI runs: models, bench through sign-off, partition to placement, checks"
 	@echo "make bench       every bench run in the simulator, outside sign-off"
+	@echo "make store-decision-proof   the surviving mutant's proof, sequencer against its mutated copy"
 	@echo "make vlsu_bank-equiv, vlsu_bank-scan-sim, vlsu-scan-sim, reset-sim   own checks"
 	@echo "make wiring-budget   nets across the top's cuts against its M6 and M7 tracks, into the specification"
 	@echo "make views       hand-off views of both levels under build/views, read back by the timer and KLayout"
@@ -32,6 +33,47 @@ model:
 bench:
 	bash tb/run.sh
 
+# The surviving mutant of the store engine's early decision against the design,
+# compared at every register and port of the sequencer, the only user of the
+# engine. The fault copy sticks the row-order branch's early decision instead,
+# which the proof must refute.
+PROOF_DIR = build/checks/store_decision
+PROOF_TIME_LIMIT ?= 900
+SEQUENCER_RENAME = s/^module vlsu_sequencer /module vlsu_sequencer_mutant /;s/^  vlsu_issue_engine \#(/  vlsu_issue_engine_mutant \#(/
+ENGINE_RENAME = s/^module vlsu_issue_engine /module vlsu_issue_engine_mutant /
+PERMUTED_EARLY = s/go_early = !STORES || started || rows_complete_early;/go_early = 1\x27b1;/
+ROW_ORDER_EARLY = s/go_early = !STORES || row_in;/go_early = 1\x27b1;/
+
+# $(call mutate,SOURCE,SED PROGRAM,LINES CHANGED,OUTPUT)
+define mutate
+	@mkdir -p $(dir $(4))
+	sed -e '$(2)' $(1) > $(4)
+	test "$$(diff $(1) $(4) | grep -c '^>')" = $(3) || { rm -f $(4); echo "$(4): expected $(3) changed lines"; exit 1; }
+endef
+
+$(PROOF_DIR)/vlsu_sequencer_mutant.sv: rtl/vlsu_sequencer.sv
+	$(call mutate,$<,$(SEQUENCER_RENAME),3,$@)
+
+$(PROOF_DIR)/vlsu_issue_engine_mutant.sv: rtl/vlsu_issue_engine.sv
+	$(call mutate,$<,$(ENGINE_RENAME);$(PERMUTED_EARLY),2,$@)
+
+$(PROOF_DIR)/vlsu_issue_engine_fault.sv: rtl/vlsu_issue_engine.sv
+	$(call mutate,$<,$(ENGINE_RENAME);$(ROW_ORDER_EARLY),2,$@)
+
+store-decision-proof: $(addprefix $(PROOF_DIR)/,vlsu_sequencer_mutant.sv vlsu_issue_engine_mutant.sv vlsu_issue_engine_fault.sv)
+	@status=0; \
+	for task in reach proof step fault fault_step; do \
+	  timeout $(PROOF_TIME_LIMIT) sby -f -d $(PROOF_DIR)/$$task checks/store_decision.sby $$task > $(PROOF_DIR)/$$task.log 2>&1; \
+	  result=$$(cut -d' ' -f1 $(PROOF_DIR)/$$task/status 2>/dev/null || echo none); \
+	  case $$task in \
+	    fault*) expected=FAIL; grep -q 'failed assertion' $(PROOF_DIR)/$$task.log || result="$$result without a counterexample" ;; \
+	    *) expected=PASS ;; \
+	  esac; \
+	  echo "proof: $$task $$result (expected $$expected)"; \
+	  [ "$$result" = "$$expected" ] || status=1; \
+	done; \
+	exit $$status
+
 # function checks of both levels through the sign-off command
 signoff-function:
 	$(SIGNOFF) run signoff/vlsu.toml --only lock,design,bench,mutants,coverage --out build/signoff/vlsu.function
@@ -44,7 +86,7 @@ signoff-early-bank: $(BANK_DIR)/4_place.def
 signoff-early-top: $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/vlsu.toml --early $(TOP_DIR)/synth.v
 
-check: model-check sensor-views signoff-function vlsu_bank-place vlsu_bank-check vlsu_bank-legal vlsu_bank-equiv vlsu_bank-scan-sim reset-sim signoff-early-bank signoff-early-top
+check: model-check store-decision-proof sensor-views signoff-function vlsu_bank-place vlsu_bank-check vlsu_bank-legal vlsu_bank-equiv vlsu_bank-scan-sim reset-sim signoff-early-bank signoff-early-top
 
 # macros inside the die, on the grid and apart; every supply pin on a supply net
 vlsu_bank-legal: $(BANK_DIR)/4_place.def

@@ -6,6 +6,8 @@ The reference model and two Murphi models are written from the
 *Wezen-VLSU specification* before the sequencer, queue and arbiter RTL. The
 reference model and the schedule check run in CI as ``make model-check``. The
 Murphi models run outside CI as ``make model``, and build in ``build/model``.
+A formal proof on the sequencer's RTL settles the one mutant that the
+testbench cannot catch.
 
 Reference model
 ===============
@@ -306,3 +308,63 @@ state when they were written. The specification now states the first three.
    touches eight, and would have sent element 9 to the wrong bank.
 #. A lane of the reorder buffer is read only for lanes below the length, and
    masked lanes return 0.
+
+Store engine's early decision
+=============================
+
+The sign-off command's mutation check leaves one mutant that no bench run
+catches: the store engine's early decision (``go_early``) held at 1 for a
+permuted item. ``checks/store_decision.sby`` proves that it changes no port of
+the sequencer. The sequencer is the only user of both engines and the rest of
+the unit is the same in both designs, so no port of the unit changes either.
+``make store-decision-proof`` writes the mutated copy of the sequencer from
+``rtl/`` into ``build/checks/store_decision`` and runs five SymbiYosys tasks
+on Z3, in about 1.5 minutes. Every input of the sequencer is free in every
+cycle, ``rst_n`` included, and is shared by the two copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - what is checked
+     - result
+   * - ``reach``
+     - the design alone, from every register at 0: a cover of a permuted
+       store that holds its first decision for its rows, where the mutant's
+       decision differs
+     - reached in cycle 3
+   * - ``proof``
+     - both copies from every register at 0, every output and every register
+       compared in every cycle, closed by one step of induction
+     - pass
+   * - ``step``
+     - both copies for one cycle from any common state in which the engine
+       invariant below holds, every output and every next register value
+       compared
+     - pass
+   * - ``fault``
+     - as ``proof``, with the row-order branch's early decision held at 1
+       instead, checked for 12 cycles
+     - counterexample: a row-order store without its rows finishes early and
+       the next store is dispatched over it (cycle 4)
+   * - ``fault_step``
+     - as ``step``, with the same fault
+     - counterexample
+
+Both proofs rest on one invariant of each engine, which ``proof`` checks in
+the design's copy: an engine that holds an item it has not started is at step
+0. Without it both fail on a store engine that holds an unstarted permuted
+item at step 7, which the mutant would let finish early. With it, every
+signal that the mutant changes is masked before it reaches a register or a
+port. The mutant raises ``could_decide`` and ``decide_early`` of a store engine
+whose unstarted permuted item lacks its last row. The gap that the load
+acceptance counts then reads 2, but it is used only while the store engine's
+decisions left are known, and they are not known for such an item. The steady
+decision needs a started item, and the early finish needs step 7.
+
+Together the two proofs cover every start in which both copies hold the same
+state and the invariant holds. That includes the start with every register at
+0 and every state after a cycle with ``rst_n`` low, which clears ``active``.
+States before the first reset are not covered. The proofs read the
+sequencer's RTL with its simulation-only assertions left out (``SYNTHESIS``
+defined) and at ``STORE_QUEUE_DEPTH`` 24, as the unit instantiates it.
