@@ -378,6 +378,9 @@ def check_scan(design, masters, settings, report):
         loads.setdefault(net, []).append((instance, pin))
 
     components = design["components"]
+    # the kit's buffers (BUF, HB) and inverters (INV, and CKINV, which repair also puts on data nets)
+    inverter_masters = ("INV", "CKINV")
+    buffer_masters = ("BUF", "HB")
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
     plain_flops = [name for name, component in components.items()
                    if re.match(r"DFF[HL]Q", component["master"])]
@@ -395,9 +398,9 @@ def check_scan(design, masters, settings, report):
             if driver == "PIN":
                 return driver_pin if inversions % 2 == 0 else None
             master = components[driver]["master"]
-            if master.startswith("INV"):
+            if master.startswith(inverter_masters):
                 inversions += 1
-            elif not master.startswith("BUF"):
+            elif not master.startswith(buffer_masters):
                 return None
             instance, pin = driver, "A"
         return None
@@ -426,10 +429,10 @@ def check_scan(design, masters, settings, report):
                     master = components[instance]["master"]
                     if instance in scan_flops and pin == "SI":
                         found.append((instance, inversions))
-                    elif pin == "A" and master.startswith(("BUF", "INV")):
+                    elif pin == "A" and master.startswith(inverter_masters + buffer_masters):
                         output = net_of.get((instance, "Y"))
                         if output is not None:
-                            following.append((output, inversions + master.startswith("INV")))
+                            following.append((output, inversions + master.startswith(inverter_masters)))
             if not following:
                 break
             frontier = following
