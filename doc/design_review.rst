@@ -409,15 +409,15 @@ Review of revision 1
      - serious
      - The wiring budget counts the nets at five cuts, from the synthesized
        netlist and the floorplan, against the usable M6 and M7 tracks, with a
-       limit of 60%. Every net to a partition pin and every net longer than
-       70 um is routed on M6 and M7 over the whole length of the partitions,
-       planned with the top's M6 supply pairs at 12.6, 34.2 and 55.8 um from
-       each partition's spine edge.
-     - the specification's cut table (``make wiring-budget``); the top's
-       global route without overflow and detailed routing without shorts
-       (*open*: four cuts above 60%, 800 to 1,802 tracks over after the tree,
-       detailed routing rested at 237,119 violations, runs vlsu_16 to
-       vlsu_18)
+       limit of 60%. The buses cross the partitions on M6 and M7, planned
+       with the top's M6 supply pairs at 12.6, 34.2 and 55.8 um from each
+       partition's spine edge. No net is held to a layer range: held to M6
+       and M7, the repeaters' via stacks used up the channels' M6 tracks and
+       V6 cuts (run vlsu_19).
+     - the specification's cut table (``make wiring-budget``: four cuts
+       still above 60%); the router's trial routing of the global route
+       (15,063 expected violations against 471,408, run vlsu_19); detailed
+       routing closes with no marker (runs vlsu_20 and vlsu_21)
    * - A lane buffer of eight entries slows a stream of stores, because the
        next store's last row can enter only after the current store's lane
        reads end. The review put the stream at 6,400 elements per 1,000

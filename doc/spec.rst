@@ -1272,17 +1272,19 @@ the die's edges, are at most 12 um wide.
 The sensor body (18 um) and its 4 um halo make a 26 um square at the centre,
 where the back channel crosses the middle channel. The four partitions of
 rows 1 and 2 are each moved about 3 um along both axes, turning round the
-centre: the west column up and the east column down (3.04 um, rows 0 and 3
-with them, so the spines stay 12 um), row 1 left and row 2 right (3.024 um).
-Their corners then clear an 18 um square for the sensor body, while the
-channels between them stay 12 um wide. The halo reaches about 4 um into each
-of the four partitions, over 10 um of its edge, inside its corner blockage.
+centre: the west column up and the east column down (3.104 um, rows 0 and 3
+with them, so the spines stay 12 um), row 1 left and row 2 right (3.12 um).
+Their corners then clear the 18 um sensor body by 88 nm or more, the wide
+metal spacing (72 nm) between the partitions' and the sensor's M1 to M5
+obstructions, while the channels between them stay 12 um wide. The halo
+reaches about 4 um into each of the four partitions, over 10 um of its edge,
+inside its corner blockage.
 
-The west and east strips are 8.976 um wide in rows 0 and 3, and 5.952 or
-12 um in rows 1 and 2. The north and south strips are 5.92 or 12 um. Columns
+The west and east strips are 8.88 um wide in rows 0 and 3, and 5.76 or 12 um
+in rows 1 and 2. The north and south strips are 5.792 or 12 um. Columns
 stand on the 0.048 um M5 pitch, so the partitions' M5 pins fall on the top's
-tracks in both mirror images, and the middle channel is 11.976 um. With the
-revised partition the die measures 286.97 by 310.96 um (run vlsu_12).
+tracks in both mirror images, and the middle channel is 11.976 um. The die
+measures 286.776 by 310.832 um (run vlsu_20).
 
 .. list-table::
    :header-rows: 1
@@ -1291,29 +1293,28 @@ revised partition the die measures 286.97 by 310.96 um (run vlsu_12).
      - width
      - contents
    * - west strip
-     - 5.952 to 12 um
+     - 5.76 to 12 um
      - ``rf_`` ports, the west edge queue
    * - east strip
-     - 5.952 to 12 um
-     - ``dma_`` ports, the east edge queue, the drain and return credits in
-       the 24 um next to the south edge
+     - 5.76 to 12 um
+     - ``dma_`` ports, the east edge queue; the control ports and the DMA
+       port's credit, waiting-line and drain order registers within 24 um
+       of the die's middle, which the lane buses leave free
    * - south strip
-     - 5.92 to 12 um
+     - 5.792 to 12 um
      - register port, clocks, resets and scan ports, clock entry, the lane
        buffers' occupancy and the rows owed from 12 to 42 um east of the
        die's centre
    * - north strip
-     - 5.92 to 12 um
+     - 5.792 to 12 um
      - no region
    * - spines
      - 12 um
      - no region
    * - middle channel
      - 11.976 um
-     - both crossbars' stages, the load crossbar's top stage by lane and the
-       store crossbar stage by bank, lanes and banks 0, 1, 4 and 5 south of
-       the sensor and 2, 3, 6 and 7 north of it, 25 um or more from the
-       sensor body, clock trunk
+     - clock trunk; both crossbars' stages and muxes are placed freely
+       (run vlsu_13)
    * - back channel
      - 12 um
      - no region
@@ -1322,7 +1323,7 @@ revised partition the die measures 286.97 by 310.96 um (run vlsu_12).
      - sensor and halo, no cells, no signal routing on M1 to M5 over the body
 
 The table gives the regions that the placement script sets, as in run
-vlsu_12. Registers that it keeps in a region stand in a band along the
+vlsu_21. Registers that it keeps in a region stand in a band along the
 region's centre line, only as wide as they need at 50% (at least 2.7 um),
 because global placement keeps every other cell out of a region. The regions
 guide global placement only and are removed before legalization. The
@@ -1332,9 +1333,9 @@ placement puts them. The spines hold no column registers, and no queue
 stands in the north strip.
 
 Partitions route on M1 to M5 and the top on M1 to M7, and M8 and M9 carry
-power. Every net that reaches a partition pin, other than the clock and
-``scan_en``, and every net longer than 70 um once placed is estimated and
-routed on M6 and M7 only, over the whole length of the partitions. The top's
+power. Over the partitions the top has only M6 and M7, and in the channels
+every layer; no net is held to a layer range (*Wiring budget* gives the
+reason). The top's
 M6 supply pairs over the partitions stand at each copy's own distance from
 its spine edge (12.6, 34.2 and 55.8 um), so a bus along a spine meets a
 different set of them in each column.
@@ -1391,12 +1392,16 @@ line, or at the worst point along a band:
 - in a spine's band, one M6 track for each row of partition pins
 
 The router's margin of 15% on M6 and M7 is then taken off the rest. The table
-below counts the netlist of run vlsu_14 (its digest is in the table's source)
+below counts the netlist of run vlsu_21 (its digest is in the table's source)
 on that run's floorplan, pins and partition abstract, with the crossbars'
 stages placed freely and the partition's wide buses interleaved over its
 whole pin edge:
 
 .. include:: vlsu_wiring_budget.rst
+
+Run vlsu_21's netlist and pins count within a few points of run vlsu_14's
+(92%, 80%, 77%, 69% and 47% in the order of the table), and four cuts stay
+above 60%.
 
 Against the design before the revision (run vlsu_10's netlist and floorplan,
 counted by the rules of that time, in which kept registers did not move and
@@ -1644,16 +1649,22 @@ select.
 
 The global route does not bound detailed routing here. Detailed routing of
 run vlsu_16's database rested with 237,119 violations, 74,278 of them M6
-shorts along both spines, where the partitions' pin rows take their via
-stacks from M7 and M6. With half of M6 and M7 held back over each partition's
-15 um pin band, the global route overflowed by 59,333 tracks (run vlsu_18), so
-the wires over the pin bands need more than half of their tracks, as the
-count's spine bands (69% and 77%) and vertical centre line (92%) say. Every
-spine takes the 533 signal pins of four partitions. The next floorplan must
-lower that demand, for example by putting the partition's edge traffic
-(``st_push_data``, ``west_data``, ``drain_data`` and their controls, 195
-pins) on its far edge, which faces the back channel or a strip, and keeping
-only the crossbars' and the slot's pins at the spine.
+shorts, and 90% of its M6, V6 and M7 markers stood in the channels, not over
+the partitions. Until run vlsu_17 every net to a partition and every net
+longer than 70 um was held to M6 and M7, so each repeater in a channel took a
+via stack from its M1 pins to M6 or M7 at both ends, and the channels' M6
+tracks and V6 cuts went to via stacks while their M2 to M5 stayed little
+used. The router's trial detailed routing of the global route after the tree
+(``make vlsu-routability``) expected 471,408 violations for run vlsu_17.
+With no net held to any layer it expects about 15,000 (run vlsu_19), and
+detailed routing closes. Moving the partition's edge traffic to its far edge
+cut the expected count by only a tenth and crowded the back channel, so the
+partition's pins stay at its spine edge.
+
+The cut table counts only M6 and M7, the layers that the top has over the
+partitions, and four of its cuts stay above 60%. The layout routes because
+the channels' lower layers carry much of the traffic along the spines and the
+middle channel, which the count leaves out.
 
 Power grid
 ==========
