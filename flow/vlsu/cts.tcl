@@ -41,10 +41,13 @@ report_stage 5_cts_tree $repair_corners
 # Setup repair with scan_en held low, as in placement, and like it without
 # moving a buffer: the full repair took out 7,034 of placement's repeaters and
 # put in 5,394 others, and the global route after the tree then overflowed by
-# 44,268 tracks where placement's own route had 3,005 (run vlsu_13). Hold
-# repair runs with scan_en free, so that the shift paths are padded too.
-set_case_analysis 0 [get_ports scan_en]
+# 44,268 tracks where placement's own route had 3,005 (run vlsu_13). Slew
+# repair runs with scan_en free, as in placement, so that its tree is buffered
+# again: held low, the tree kept placement's buffers and 15 scan enable pins
+# reached 400 ps against 320 ps once routed (run vlsu_21). Hold repair also
+# runs with scan_en free, so that the shift paths are padded too.
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_setup_without_buffering $setup_margin
 repair_setup_few_cells $setup_margin
 unset_case_analysis [get_ports scan_en]
