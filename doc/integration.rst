@@ -264,10 +264,12 @@ to the M9 straps, which the top's abstract gives as its supply pins (57 a
 rail in run vlsu_10). The revised die of run vlsu_14 has 53 M9 straps a
 rail.
 
-The drop analysis feeds the unit at points on the M9 straps, one for each
-rail every 50 um in both directions, the VSS points offset from the VDD points
-by 25 um in both directions. On the die of run vlsu_14 these are 36 VDD and
-30 VSS points. A sparser bump array over the unit needs a new drop analysis.
+The drop analysis feeds the unit from a bump for each rail every 50 um in
+both directions, the VSS bumps offset from the VDD bumps by 25 um in both
+directions: 36 VDD and 30 VSS bumps on the die of run vlsu_21. Each bump is
+taken as a pad 16 um square on the M9 straps beneath it, and feeds the three
+straps of its rail under the pad at points 2 um apart (972 VDD and 810 VSS
+points). A sparser bump array, or pads under 16 um, need a new drop analysis.
 The drop in the package and the bumps is outside the unit's limit. The
 partition's own analysis feeds its straps only where the top's M6 pairs cross
 them, 153 points a rail (run vlsu_bank_11). The analysis takes 2.5 mW for

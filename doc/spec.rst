@@ -1688,11 +1688,14 @@ pair runs along the middle of each spine and of the back channel and none
 meets a partition's edge. The M7 straps are one pair every 10.8 um, lined up
 across the die. The M8 and M9 straps carry no signals, so they are 1.6 um
 pairs every 5.4 um, close to a plane within their 2 um width limit; at 21.6
-and 10.8 um the top's drop was 5.21% (run vlsu_09). The supply enters at feed points on the M9
-straps under the chip's bump array, one for each rail every 50 um in both
-directions, the VSS points offset from the VDD points by 25 um in both
-directions. The sensor's M6 supply pins are fed by via stacks straight from
-the M8 and M9 straps above it.
+and 10.8 um the top's drop was 5.21% (run vlsu_09). The supply enters from
+the chip's bump array, one bump for each rail every 50 um in both directions,
+the VSS bumps offset from the VDD bumps by 25 um in both directions. Each bump
+is a pad at least 16 um square on the M9 straps beneath it, so the drop
+analysis feeds every M9 strap of the bump's rail under the pad, at points
+2 um apart along it (three straps and 27 points a bump). The sensor's M6
+supply pins are fed by via stacks straight from the M8 and M9 straps above
+it.
 
 .. list-table::
    :header-rows: 1

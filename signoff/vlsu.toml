@@ -75,8 +75,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# The supply enters on the M9 straps at the chip's bumps, one point a rail every 50 um both ways, VSS offset
-# by 25 um. The strap coordinates come from the top's grid, so flow/vlsu/feed_points.py writes the points
+# The supply enters on the M9 straps at the chip's bumps, one a rail every 50 um both ways, VSS offset by
+# 25 um, each a 16 um pad that feeds the straps of its rail beneath it every 2 um. The strap coordinates
+# come from the top's grid, so flow/vlsu/feed_points.py writes the points
 # into signoff/vlsu_feed_points.toml, and make vlsu-feed-points checks that copy against the grid. The
 # sensor's 3 mW is its Liberty leakage, and each partition's power, with its memories, is its own run's.
 [power]
