@@ -87,3 +87,7 @@ vlsu_19d,2026-12-26,8f09d7e,vlsu,route,-0.6366,,,1125,225841,,"trial on run 17's
 vlsu_19j,2026-12-26,8f09d7e,vlsu,route,-0.1230,,,328,14,,"trial: the top's held nets on M2 to M7, partition unchanged; trial routing expected 15432; detailed routing closed in 7 rounds to 14 markers, all between partition and sensor obstructions 12 to 56 nm apart"
 vlsu_19k,2026-12-26,8f09d7e,vlsu,global_route,,,,,,,"trial: no net held to any layer; trial routing expected 15063 violations, 0.8 a net; kept as 5d15cc6"
 vlsu_19m,2026-12-26,8f09d7e,vlsu,route,,,,,0,,"trial k with the central partitions turned 0.1 um further from the sensor (e65ed4c): detailed routing closed to no marker in 16 minutes"
+vlsu_20,2026-12-26,e65ed4c,vlsu,eco,-0.0878,-0.9156,0.0101,4143,0,,"first routed top: no net held to a layer, setup sizing on the global route, ECO stage; detailed routing closed with no marker in 22 minutes; misses on port paths only (rf_op_store to rf_op_ready -87.8 ps, dma_return_ready to the DMA port's control registers -75.6 ps)"
+vlsu_21,2026-12-26,3f1a235,vlsu,signoff,-0.0803,-0.128,,1039,0,,"ECO joins rf_op_store's gate to the port buffers; DMA control ports and registers in the middle of the east edge; sign-off: routing and LVS clean, hold met, setup -80.3 ps (return credit counter behind three hold buffers), scan_out[14] -29.8 ps, 15 scan enable pins over the slew limit, drop 1.70% and 1.55% at 23.5 mW (partitions by their Liberty alone), 6 M4.S.2 markers inside u_bank0; flat func SS setup -94.4 ps, insertion 394.4 ps, skew 54.6 ps"
+vlsu_bank_12,2026-12-26,fb1ad16,vlsu_bank,signoff,0.0430,0,0.0176,,0,,"SIGNOFF PASS (29 checks) on the partition's GDS as written again by its final stage; same figures as vlsu_bank_11"
+vlsu_22,2026-12-26,43473aa,vlsu,signoff,-0.0175,-0.0882,,1039,0,89139,"SIGNOFF OPEN, 25 passed: routing, LVS, clocks and levels pass, hold met; setup -17.5 ps on dma_return_ready to the return queue's read copies, scan_out[14] -2.9 ps; one pin at 327 ps slew and the sensor's code[2] at 25 fF; drop 1.78% and 1.67% at 259.6 mW with the bumps fed over 16 um pads; 6 M4.S.2 markers inside u_bank0; flat func SS setup -31.1 ps, insertion 394.8 ps, skew 56.5 ps; sensor supply 1.006% on VDD"
