@@ -12,13 +12,12 @@ the *Wezen-VLSU specification*.
 These notes describe revision 1 of the design. In it the store crossbar
 carries 64-bit lanes, each partition holds a lane buffer, its drain words and
 its lane's slice of the west output queue, and only four-entry edge queues
-stand at the ports. The design is not signed off, and the revised top level
-is not yet detailed-routed. The current layouts are run vlsu_14 for the top
-(placed, with its clock tree and global route, at 143b5a5) and run
-vlsu_bank_10 for the partition (routed). Every figure below names the run
-that measured it. Where the revised design has not been measured yet, this
-is said, and the last figure of the design before the revision (run vlsu_10
-for the top, vlsu_bank_08 for the partition) is given and marked as such.
+stand at the ports. The partition is signed off (run vlsu_bank_12); the top
+is routed with no marker, LVS clean and hold met, but not signed off (run
+vlsu_22 at fb1ad16, *Open items* below). Every figure below names the run
+that measured it. Where a figure of the design before the revision is given
+(run vlsu_10 for the top, vlsu_bank_08 for the partition), it is marked as
+such.
 
 Outline and pins
 ================
@@ -31,21 +30,21 @@ Outline and pins
      - signal pins
      - layers used
    * - ``vlsu``
-     - 286.97 by 310.96 um (run vlsu_14)
+     - 286.776 by 310.832 um (run vlsu_22)
      - 2,261 on the die's edges (table below)
      - M1 to M7 for signals, M8 and M9 for the supply
    * - ``vlsu_bank``
-     - 128.52 by 64.26 um (run vlsu_bank_10)
+     - 128.52 by 64.26 um (run vlsu_bank_12)
      - 533 on M5, in four rows from 2.1 to 11.1 um inside the lower long
        edge (the spine edge)
      - M1 to M5
 
-No abstract of the revised top has been written, because the top's views are
-made from its final layout (*Hand-off views*). The abstract of run vlsu_10,
-before the revision, obstructed every layer from M1 to M9 over the whole die,
-so the chip routes nothing over the unit, and carried the sensor's body as a
-separate obstruction on M1 to M5. In run vlsu_14 the body stands at 134.484,
-146.496 to 152.484, 164.496 um from the die's lower left corner.
+The top's abstract is made from its final layout (*Hand-off views*). The
+abstract of run vlsu_10, before the revision, obstructed every layer from M1
+to M9 over the whole die, so the chip routes nothing over the unit, and
+carried the sensor's body as a separate obstruction on M1 to M5. In run
+vlsu_22 the body stands at 134.388, 146.432 to 152.388, 164.432 um from the
+die's lower left corner, 88 nm or more from the partitions round it.
 
 The partition's abstract (run vlsu_bank_10) obstructs M1 to M4 over its
 outline and M5 everywhere but a window of 0.05 um round each signal pin,
@@ -59,7 +58,7 @@ supply pairs cross every copy at 12.6, 34.2 and 55.8 um from its spine edge,
 the first 1.5 um beyond the last pin row.
 
 The top's pins stand on these edges and layers in the pin placement of run
-vlsu_14:
+vlsu_22:
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +90,11 @@ vlsu_14:
 
 Lane ``n``'s 64 bits of ``rf_st_data`` and ``rf_ld_data`` on the west edge,
 and of ``dma_fill_data`` and ``dma_return_data`` on the east edge, stand
-within 30 um of the spine that partition ``n`` faces. In run vlsu_14 lanes 0,
+within 30 um of the spine that partition ``n`` faces. In run vlsu_22 lanes 0,
 1, 4 and 5 lie between y = 40 and 119 um, and lanes 2, 3, 6 and 7 between
-y = 192 and 268 um.
+y = 192 and 260 um. The other ``dma_`` ports stand within 24 um of the die's
+middle, between y = 131 and 154 um, beside the DMA port's control
+registers.
 
 Clocks
 ======
@@ -290,7 +291,7 @@ design before the revision.
      - measured, VDD and VSS
    * - top, feed points to every cell and partition pin
      - 1.5%
-     - not analysed. Before the revision, 2.24% and 2.33% (run vlsu_10).
+     - 1.78% and 1.67% (run vlsu_22)
    * - partition, from where the top's M6 pairs cross its M5 straps
      - 0.5%
      - 0.461% and 0.448%, at a 256x64 SRAM (run vlsu_bank_11)
@@ -299,7 +300,7 @@ design before the revision.
      -
    * - sensor's supply pins
      - 1%
-     - not analysed. Before the revision, 1.71% and 1.59% (run vlsu_10).
+     - 1.006% and 0.035% (run vlsu_22)
 
 Scan
 ====
@@ -447,12 +448,12 @@ KLayout, where the LEF's outline must equal the GDS's and the top's abstract
 must hold the sensor's keep-out on M1 to M5. It fails on a missing, empty or
 unreadable view and on any warning while a view is read.
 
-The flow writes no SPEF of the top while its routing has shorts. The views
-of run vlsu_10, before the revision, were therefore built from the sign-off
-command's extraction of that layout, with one command that runs the
-extraction first if it is not there::
-
-   make views VIEWS_TOP_SPEF=build/signoff/vlsu.parasitics/parasitics/SS.spef
+``make views`` built and read back every view of both levels from runs
+vlsu_22 and vlsu_bank_12 (``views: PASS`` for the layout and timing views of
+each level). The flow writes no SPEF of a top whose routing has shorts; the
+views of run vlsu_10, before the revision, were built from the sign-off
+command's extraction instead, with
+``make views VIEWS_TOP_SPEF=build/signoff/vlsu.parasitics/parasitics/SS.spef``.
 
 The top's timing model leaves out the path exceptions that name a
 ``-through`` or ``-to`` point (the maximum delays and hold exclusions between
@@ -474,52 +475,34 @@ README with its figure.
    * - item
      - state
      - run
-   * - top routing (``vlsu:routing``)
-     - not yet detailed-routed. The global route after the tree overflows by
-       1,374 tracks (M7 961, M6 161), with 8.4% of the die above 100%, thinly
-       along the north spine, over the sensor's north edge and at the east
-       end of the north spine. It was 66,453 tracks in run vlsu_12. Before
-       the revision it was 17,661, and detailed routing gave up with 420,688
-       markers (run vlsu_10).
-     - vlsu_14
-   * - LVS and DRC (``vlsu:lvs``, ``vlsu:drc``)
-     - no routed layout of the revised top. Before the revision, 769 shorts
-       between nets and 9 of 12 DRC rules failed on the unfinished routing.
-     - vlsu_10
+   * - DRC (``vlsu:drc``)
+     - six markers of M4.S.2 (40 nm) inside ``u_bank0``, between the M4
+       enclosure of a supply via at an SRAM's supply pin and a signal wire
+       24 nm from it. The partition's own run samples other places of its
+       layout and did not see them; the other copies were not sampled.
+     - vlsu_22
    * - top timing (``vlsu:slack``)
-     - timed only up to the global route. Setup is -44.0 ps after the tree
-       (``u_store_intake.rows_owed`` to ``dma_fill_ready``) and -93.4 ps at
-       the global route's estimate, not repaired. Hold is met after the tree
-       with 1,231 hold buffers. Before the revision, setup was -275.6 ps and
-       hold -33.2 ps on the unfinished routing (run vlsu_10).
-     - vlsu_14
-   * - slew (``vlsu:electrical``)
-     - no routed layout of the revised top. Before the revision, 168 pins
-       were over the 320 ps limit at SS on the unfinished routing.
-     - vlsu_10
+     - setup at SS in ``func`` misses by 17.5 ps on ``dma_return_ready`` to
+       the return queue's read copies, which stand with their words along
+       the east edge, and by 2.9 ps on ``u_bank7``'s ``scan_out[0]`` to
+       ``scan_out[14]``; hold is met in both modes at every corner. Routing
+       and LVS are clean.
+     - vlsu_22
+   * - slew and load (``vlsu:electrical``)
+     - one pin at 327 ps against 320 ps at SS, and the sensor's ``code[2]``
+       output at 25 fF against its 20 fF limit, at every corner.
+     - vlsu_22
    * - top drop (``vlsu:ir``)
-     - not analysed on the revised top. Before the revision, 2.24% on VDD and
-       2.33% on VSS against 1.5%, with the M8 and M9 pairs every 5.4 um.
-     - vlsu_10
-   * - the top's recorded figures (``vlsu:record``)
-     - those of run vlsu_07, before the revision, not recorded again while
-       the top does not route. The partition is signed off (run
-       vlsu_bank_11).
-     - vlsu_07, vlsu_bank_11
+     - 1.78% on VDD and 1.67% on VSS against 1.5% at 259.6 mW, each
+       partition at its own run's 29.5 mW, at a clock leaf buffer beside the
+       sensor's east edge, with each bump fed over its 16 um pad.
+     - vlsu_22
    * - flat timing (``flat_timing``)
-     - not run on the revised design, which is not routed. Before the
-       revision, ``func`` setup was -274.7 ps at SS and hold -33.2 ps at FF,
-       with the sign-off command's extraction of the unfinished routing.
-     - vlsu_10, flat timing record
-   * - clock insertion (``clock_insertion``)
-     - not measured on the revised design. Before the revision, at most
-       571.7 ps with 87.6 ps of skew at SS, on the unfinished routing.
-     - vlsu_10, flat timing record
+     - ``func`` setup -31.1 ps at SS on the same return queue paths; hold,
+       ``func`` at FF and ``shift`` met. Clock insertion is 394.8 ps with
+       56.5 ps of skew at SS, within 595 and 100 ps.
+     - vlsu_22, ``make flat-timing FLAT_STAGE=final``
    * - sensor's supply drop (``sensor_ir``)
-     - not analysed on the revised design. Before the revision, 1.71% on VDD
-       and 1.59% on VSS against 1%.
-     - vlsu_10
-   * - SLVT share (README)
-     - not measured on the revised design. Before the revision, 7.6% in the
-       partition, 6.8% at the top and 7.3% in the unit, against 28%.
-     - vlsu_bank_08, vlsu_10
+     - 1.006% on VDD and 0.035% on VSS against 1%. The nearest VDD bump
+       stands 27 um from the sensor, the nearest VSS bump 8.5 um.
+     - vlsu_22, ``make sensor-ir``
