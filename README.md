@@ -38,7 +38,7 @@ every figure below is of the revised design.
 | partition static IR drop | at most 0.5% (share of 2%) | 0.461% on VDD, 0.448% on VSS, at a 256x64 SRAM, fed only where the top's M6 pairs cross its M5 straps | vlsu_bank_12 at fb1ad16 |
 | partition clock latency and skew | within 250 ps, skew within 100 ps | 187.8 ps mean arrival at SS, 32.9 ps skew | vlsu_bank_12 at fb1ad16 |
 | partition outline and utilization | 54% on 1:2 | 128.52 x 64.26 um (8,259 um2 against the locked 10,000), 54.2% of the core at the floorplan, 59.3% routed | vlsu_bank_12 at fb1ad16 |
-| top routing and LVS | no marker, no short or open | detailed routing closes with no marker, and the sign-off's routing and LVS checks pass; the global route after the tree is 1,039 tracks over (66,453 in run vlsu_12) | vlsu_22 at 43473aa; vlsu_21 at 3f1a235 |
+| top routing and LVS | no marker, no short or open | detailed routing closes with no marker, and the sign-off's routing and LVS checks pass; the global route after the tree is 1,039 tracks over (66,453 in run vlsu_12), and the router's trial routing of it expects 16,914 violations (471,408 in run vlsu_17) | vlsu_22 at 43473aa; vlsu_21 at 3f1a235 |
 | top setup and hold, extracted | at least 0 in both modes at SS and FF | setup -17.5 ps at SS in func on `dma_return_ready` to the return queue's read copies (9 of 20,722 endpoints, -88.2 ps in all) and -2.9 ps on `u_bank7` to `scan_out[14]`; hold met everywhere | vlsu_22 at 43473aa |
 | top die | at most 105,700 um2 (locked) | 286.776 x 310.832 um, 89,139 um2 | vlsu_22 at 43473aa |
 | wiring budget, demand at each cut | at most about 60% | counted from the netlist and floorplan: vertical centre line 84%, horizontal 73%, south spine 78%, north spine 67%, middle channel 49%; the layout routes (*Wiring budget* in the specification) | `make wiring-budget` on vlsu_21 |
@@ -160,8 +160,10 @@ read back by OpenSTA or KLayout; while the flow writes no SPEF of the top,
 `VIEWS_TOP_SPEF=build/signoff/vlsu.parasitics/parasitics/SS.spef` takes the
 sign-off command's extraction, which make runs first), `make flat-timing` (flat timing across
 both levels), `make sensor-ir` (the drop at the sensor's supply pins, from the
-top's sign-off run) and `make vlsu-feed-points` (the committed feed points
-against the grid). `build/` should be a link to a folder outside the checkout.
+top's sign-off run), `make vlsu-routability` (the router's trial detailed
+routing of the top's global route, which reports the violations that
+detailed routing would leave) and `make vlsu-feed-points` (the committed
+feed points against the grid). `build/` should be a link to a folder outside the checkout.
 The thread count of each level's stages is pinned (`BANK_THREADS`,
 `TOP_THREADS`) and is part of every stage's input hash; a `THREADS=` on the
 make command line sets the threads of the checks (flat timing, equivalence,
