@@ -246,6 +246,19 @@ supply pins ``make sensor-ir`` reads 1.006% on VDD and 0.035% on VSS against
 the middle of the sensor, 27 um from the nearest VDD bump and 8.5 um from the
 nearest VSS bump.
 
+The open items point to these changes, none of which was tried:
+
+- the return data's ports nearer the middle of the east edge, so that the
+  return queue's read copies stand closer to ``dma_return_ready``
+- an end of each partition chain at a flop beside the partition's
+  ``scan_out`` pin
+- a buffer at each of the sensor's outputs, and a repeater on the 146 um
+  wire along the south spine into ``_54640_/A``, which a BUFx16f drives
+  alone (41.1 fF of wire)
+- a supply strap or clock buffer placement that relieves the rows beside the
+  sensor's east edge, and a VDD bump nearer the sensor
+- the partition's router kept 40 nm from the SRAM supply vias' M4
+
 Not run on runs 20 to 22: the ECO stage's own sign-off configuration (the
 stage runs inside the flow, so make rebuilds the database), and a second
 placement draw of any of them.
