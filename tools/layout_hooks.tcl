@@ -31,3 +31,8 @@ proc repair_routed_layout {extraction_rules setup_margin hold_margin} {
     -extract_args [list -ext_model_file $extraction_rules]
   puts "eco: [finish_route] markers left"
 }
+
+# the router's last markers mended; returns how many are left
+proc mend_route_markers {} {
+  return [finish_route]
+}
