@@ -47,4 +47,49 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
+# A memory's supply bars end 24 nm from its signal pins, so a via at the end
+# of a bar stands nearer the pin's wire than the deck's 40 nm (M4.S.2 in the
+# top's check of run vlsu_22). Such vias are taken out, and each bar keeps
+# the vias of the other straps that cross it.
+set spacing [expr {round($memory_pin_spacing * $dbu)}]
+set pin_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $memory_master $reorder_master]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend pin_boxes [$iterm getBBox]
+      }
+    }
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set near 0
+      foreach shape [$sbox getViaBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        foreach pin $pin_boxes {
+          set dx [expr {max([$pin xMin] - [$shape xMax], [$shape xMin] - [$pin xMax], 0)}]
+          set dy [expr {max([$pin yMin] - [$shape yMax], [$shape yMin] - [$pin yMax], 0)}]
+          if {$dx < $spacing && $dy < $spacing} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "power: $removed supply vias removed beside memory signal pins"
+
 save_stage 2_power

@@ -61,6 +61,8 @@ set strap_spacing 0.072
 set strap_pitch 2.700
 # over the reorder RAM; the deck allows M5 up to 0.48 um wide
 set reorder_strap_width 0.408
+# the deck's M4 spacing, which the memory grid's vias keep from signal pins
+set memory_pin_spacing 0.040
 
 # The logic stands in a strip 27 um deep under the memories, whose wires run
 # along it. At 60% and without padding, detailed routing left 63 to 141
