@@ -258,6 +258,36 @@ foreach clock [lsort [array names chains_of]] {
       lappend ordered {*}$walk
       lassign $::flop_position([lindex $walk end]) x y
     }
+  } elseif {[info exists scan_loop_chains]} {
+    # Each chain runs out along one band of the flops and back along the
+    # next, so that both its ends stand beside its ports. Cut from one
+    # serpentine, the first chain ended 60 um from its scan_out pin, and at
+    # the top the north partitions' scan paths then missed their budgets by
+    # up to 2.9 ps (run vlsu_22). The bands hold equal numbers of flops, in
+    # order of height.
+    set bands [expr {2 * [llength $chains_of($clock)]}]
+    set by_height [lsort -integer -index 1 [lmap inst $flops_of($clock) \
+      {list $inst [lindex $::flop_position($inst) 1]}]]
+    set out_box [[$block findBTerm "scan_out\[[lindex $chains_of($clock) 0]\]"] getBBox]
+    set ports_right [expr {[$out_box xCenter] > [[$block getCoreArea] xCenter]}]
+    set total [llength $by_height]
+    for {set band 0} {$band < $bands} {incr band} {
+      set keyed {}
+      foreach item [lrange $by_height [expr {$total * $band / $bands}] [expr {$total * ($band + 1) / $bands - 1}]] {
+        set inst [lindex $item 0]
+        lassign $::flop_position($inst) x y
+        set column [expr {$x / $strip}]
+        set along [expr {$column % 2 == 0 ? $y : -$y}]
+        lappend keyed [list $column $along $x $inst]
+      }
+      set walk [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] \
+        {lindex $item 3}]
+      # out from the ports on even bands, back to them on odd ones
+      if {($band % 2 == 0) == $ports_right} {
+        set walk [lreverse $walk]
+      }
+      lappend ordered {*}$walk
+    }
   } else {
     # serpentine over vertical strips
     set keyed {}

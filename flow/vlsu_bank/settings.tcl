@@ -51,6 +51,8 @@ set scan_chains {
   {clk 1}
 }
 set scan_strip_width 5.000
+# each chain runs out and back, so that both its ends stand beside its ports
+set scan_loop_chains 1
 
 # supply straps
 # The pitch is half that of the first layout. Rails of 18 nm end at the memory
