@@ -119,6 +119,22 @@ set reach [expr {round($east_control_reach * $dbu)}]
 keep_in_boxes east_control [list [list [expr {[$core xMax] - $strip}] [expr {$middle_y - $reach}] \
   [$core xMax] [expr {$middle_y + $reach}]]] $east_registers
 
+# The sensor interface's registers stand beside the sensor's pins, west of
+# its halo. Left free, they went to the register port on the south edge, and
+# the sensor's code outputs, which may drive 20 fF, drove 25 fF of wire to a
+# buffer whose route went 100 um round the partitions' corners (run vlsu_22).
+set pin_heights {}
+foreach iterm [[$block findInst [get_full_name [get_cells -filter "ref_name == $sensor_master" *]]] getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    lappend pin_heights [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
+  }
+}
+set sensor_west [expr {[$sensor_box xMin] - round($sensor_halo * $dbu)}]
+set sensor_reach [expr {round($sensor_register_reach * $dbu)}]
+keep_in_boxes sensor_registers [list [list [expr {$sensor_west - $sensor_reach}] \
+  [expr {[tcl::mathfunc::min {*}$pin_heights] - $sensor_reach}] $sensor_west \
+  [expr {[tcl::mathfunc::max {*}$pin_heights] + $sensor_reach}]]] [list sensor_interface u_sensor_interface.*]
+
 # The edge queues hold the rows and lines that wait for their ports, so they
 # stay in the strips beside them. Left free, their entries spread over the
 # spines and the back channel, and their buses crossed the die.

@@ -61,6 +61,8 @@ set placement_density 0.70
 # two flops wide and ten rows high
 set region_density 0.50
 set region_least_side 2.700
+# the sensor interface's registers stand within this reach of the sensor's pins
+set sensor_register_reach 4.000
 
 # Both crossbars' stages are placed freely (free). The wiring budget also
 # weighs them kept in the middle channel by lane and bank, 25 um or more from
