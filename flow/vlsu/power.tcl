@@ -100,4 +100,53 @@ add_pdn_connect -grid sensor -layers {M6 M9}
 
 pdngen
 
+# The rails beside the sensor end at its grid's halo, and where the first M5
+# strap stands beyond the sensor's placement halo, the cells between them
+# drew their current through the rail's open end: a clock buffer there
+# dropped 1.79% (run vlsu_22). No cell stands on such an open end.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sensor_master} {
+    set sensor_box [$inst getBBox]
+  }
+}
+set placement_halo [expr {round($sensor_halo * $dbu)}]
+set rail_halo [expr {round($macro_halo * $dbu)}]
+set east_fed [expr {[$sensor_box xMax] + $rail_halo}]
+set west_fed [expr {[$sensor_box xMin] - $rail_halo}]
+foreach net_name {VDD VSS} {
+  set first_east ""
+  set first_west ""
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"
+          || [$sbox yMax] < [$sensor_box yMin] || [$sbox yMin] > [$sensor_box yMax]} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if {$x > [$sensor_box xMax] + $rail_halo && ($first_east eq "" || $x < $first_east)} {
+        set first_east $x
+      }
+      if {$x < [$sensor_box xMin] - $rail_halo && ($first_west eq "" || $x > $first_west)} {
+        set first_west $x
+      }
+    }
+  }
+  if {$first_east ne ""} {
+    set east_fed [expr {max($east_fed, $first_east)}]
+  }
+  if {$first_west ne ""} {
+    set west_fed [expr {min($west_fed, $first_west)}]
+  }
+}
+set low [expr {[$sensor_box yMin] - $placement_halo}]
+set high [expr {[$sensor_box yMax] + $placement_halo}]
+if {$east_fed > [$sensor_box xMax] + $placement_halo} {
+  odb::dbBlockage_create $block [expr {[$sensor_box xMax] + $placement_halo}] $low $east_fed $high
+  puts "power: cells kept off [expr {double($east_fed - [$sensor_box xMax] - $placement_halo) / $dbu}] um of open rail east of the sensor"
+}
+if {$west_fed < [$sensor_box xMin] - $placement_halo} {
+  odb::dbBlockage_create $block $west_fed $low [expr {[$sensor_box xMin] - $placement_halo}] $high
+  puts "power: cells kept off [expr {double([$sensor_box xMin] - $placement_halo - $west_fed) / $dbu}] um of open rail west of the sensor"
+}
+
 save_stage 2_power
