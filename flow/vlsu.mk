@@ -132,8 +132,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BANK_DIR)/final.gds flow/common/gds
 # feed points for the sign-off's drop analysis, from the power stage; the
 # committed copy must match what the grid gives
 .PHONY: vlsu-feed-points
-vlsu-feed-points: $(TOP_DIR)/2_power.odb flow/vlsu/feed_points.py flow/common/def_supply.py
-	python3 flow/vlsu/feed_points.py $(TOP_DIR)/2_power.def $(TOP_DIR)/feed_points.toml
+vlsu-feed-points: $(TOP_DIR)/2_power.odb flow/vlsu/feed_points.py flow/common/def_supply.py views/thermal_droop_sensor.lef
+	python3 flow/vlsu/feed_points.py $(TOP_DIR)/2_power.def views/thermal_droop_sensor.lef $(TOP_DIR)/feed_points.toml
 	@cmp -s $(TOP_DIR)/feed_points.toml signoff/vlsu_feed_points.toml || \
 	  { echo "signoff/vlsu_feed_points.toml differs from the grid's feed points in $(TOP_DIR)/feed_points.toml"; exit 1; }
 
