@@ -131,6 +131,8 @@ set strap_m9 {1.600 1.000 5.400}
 
 # port buffers, in the flops' flavour
 set port_buffer BUFx2_ASAP7_75t_L
+# repeaters for the last pins over a slew or capacitance limit
+set limit_buffer BUFx12f_ASAP7_75t_SL
 
 # clock tree, on M5 to M7 wires; ps as in the constraints
 # Port registers must sit within 30 ps of the mean arrival, which bounds the skew.
