@@ -34,6 +34,38 @@ define_pdn_grid -name top
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_straps top M5 $strap_m5
+# A rail ends at each partition's halo, where the nearest M5 strap of the
+# pitch may stand up to 5.4 um away. The tree's top buffers at such ends
+# dropped 1.64% on VDD, 0.4% of it along the last 2 um of rail (run vlsu_23).
+# So a pair of M5 straps stands just inside each end of the channels' rails,
+# where no strap of the pitch is near.
+lassign $strap_m5 m5_width m5_spacing m5_pitch
+set m5_pair [expr {2 * $m5_width + $m5_spacing}]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set first_pair [expr {$core_left + $m5_pitch / 4 - $m5_width / 2}]
+set pair_starts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend pair_starts [expr {double([$box xMin]) / $dbu - $macro_halo - $rail_end_gap - $m5_pair}]
+  lappend pair_starts [expr {double([$box xMax]) / $dbu + $macro_halo + $rail_end_gap}]
+}
+set end_pairs 0
+foreach start [lsort -real -unique $pair_starts] {
+  set phase [expr {fmod($start - $first_pair, $m5_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $m5_pitch}]
+  }
+  if {$phase < $m5_pair + $m5_spacing || $phase > $m5_pitch - $m5_pair - $m5_spacing} {
+    continue
+  }
+  add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -offset [format %.3f [expr {$start + $m5_width / 2 - $core_left}]] -number_of_straps 1 -extend_to_core_ring
+  incr end_pairs
+}
+puts "power: $end_pairs M5 pairs at the ends of the channels' rails"
 add_straps top M6 [list $m6_width $m6_spacing $channel_m6_pitch] $m6_core_offset
 add_straps top M7 $strap_m7
 add_straps top M8 $strap_m8

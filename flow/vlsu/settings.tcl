@@ -122,6 +122,8 @@ set bus_layer_adjustment 0.15
 
 # supply straps: width, spacing and pitch
 set strap_m5 {0.120 0.072 5.400}
+# a rail end's pair of M5 straps stands this far inside the rail's end
+set rail_end_gap 0.200
 set strap_m6 {0.288 0.096 21.600}
 # M6 pairs over a partition, from its spine edge, between its pin rows
 set partition_pair_offset 12.600
