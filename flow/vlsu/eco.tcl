@@ -200,7 +200,13 @@ detailed_route -output_drc $results/6_eco.drc -droute_end_iter $route_end_iterat
 # last rule markers are mended. scan_en is held low, as in func capture and
 # as every earlier repair of setup: left free, its paths to the scan flops'
 # enables, which shift times at 10 ns, read 1.7 ns late at 1 GHz (run vlsu_19).
-repair_routed_layout $extraction_rules $setup_margin $hold_margin
+# Flat timing counts the port budgets from the mean clock arrival at all the
+# unit's registers, which the partitions' trees put 14 ps after the top's own
+# at the slow corner, and an input path 13.6 ps inside the top's constraints
+# missed flat timing by 0.5 ps (run vlsu_24). The rounds repair setup to this
+# margin.
+set eco_setup_margin 30
+repair_routed_layout $extraction_rules $eco_setup_margin $hold_margin
 
 time_routed_wires $extraction_rules $results/6_eco_repaired.spef
 global_route -start_incremental
