@@ -997,7 +997,13 @@ their clock arrivals share most of the tree. At the top, where most flops sit
 behind clock gates, a chain therefore takes the flops of one gate within a
 60 um square as one stretch, walking to the nearest flop, and moves on to the
 stretch of the nearest flop left. In the partition, whose tree is short, the
-chains follow location alone.
+chains follow location alone. The flops are cut by height into four bands of
+equal count, and each chain runs out from its ports along one band and back
+along the next, serpentine over 5 um strips, so that both of its ends stand
+beside ``scan_in`` and ``scan_out``. Cut instead from one serpentine, the
+first chain ended 60 um from its ``scan_out`` pin, and the top's paths to the
+north partitions' scan pins, which run 214 um to the south edge, missed their
+budgets by up to 2.9 ps (run vlsu_22).
 
 Partition interface
 ===================
@@ -1671,8 +1677,10 @@ Power grid
 
 Inside a partition, the cell rows have M1 and M2 rails, and vertical M5 straps
 cross the whole outline. The straps also pass over the SRAMs, which block only
-M1 to M4, and join their M4 supply pins. The M5 straps are the partition's
-supply pins. They are 0.12 um pairs every 2.7 um. Over the reorder RAM,
+M1 to M4, and join their M4 supply pins. An SRAM's supply bars end 24 nm from
+its signal pins, so no via joins a bar within the deck's 40 nm M4 spacing of a
+signal pin (25 vias are left out, each bar keeps those of the other straps
+across it). The M5 straps are the partition's supply pins. They are 0.12 um pairs every 2.7 um. Over the reorder RAM,
 beyond the pin grid, six pairs of 0.408 um straps stand every 1.35 um, centred
 on the RAM. The top feeds a partition only where its M6 pairs cross these
 pins, so the RAM's current runs along the straps over it to the rows at 12.6
@@ -1690,12 +1698,26 @@ across the die. The M8 and M9 straps carry no signals, so they are 1.6 um
 pairs every 5.4 um, close to a plane within their 2 um width limit; at 21.6
 and 10.8 um the top's drop was 5.21% (run vlsu_09). The supply enters from
 the chip's bump array, one bump for each rail every 50 um in both directions,
-the VSS bumps offset from the VDD bumps by 25 um in both directions. Each bump
-is a pad at least 16 um square on the M9 straps beneath it, so the drop
-analysis feeds every M9 strap of the bump's rail under the pad, at points
-2 um apart along it (three straps and 27 points a bump). The sensor's M6
-supply pins are fed by via stacks straight from the M8 and M9 straps above
-it.
+the VSS bumps offset from the VDD bumps by 25 um in both directions. The array
+is placed so that a VDD and a VSS bump stand as near the sensor as that pitch
+allows: the sensor's centre lies midway between a VDD bump and the VSS bump
+diagonally beside it, 17.7 um from each. Each bump is a pad at least 16 um
+square on the M9 straps beneath it, so the drop analysis feeds every M9 strap
+of the bump's rail under the pad, at points 2 um apart along it (three straps
+and 27 points a bump), for every bump whose centre lies on the die and within
+the die (36 bumps a rail). The sensor's M6 supply pins are fed by via stacks
+straight from the M8 and M9 straps above it.
+
+The channels' rails end at each partition's 1 um grid halo, where the
+nearest M5 strap of the 5.4 um pitch may stand up to 5.4 um away. The
+clock tree's top buffers, which draw the largest currents, are placed in the
+middle channel, and those at such open rail ends dropped up to 1.64% on VDD,
+0.4% of it along the last 2 um of rail (run vlsu_23). A pair of M5 straps
+therefore stands 0.2 um inside each end of the channels' rails wherever no
+strap of the pitch is near (ten pairs). Beside the sensor the rails end at
+its grid's 1 um halo, and east of it the first M5 straps stand 2.3 um beyond
+its 4 um placement halo, where a clock buffer dropped 1.79% (run vlsu_22). A
+placement blockage keeps cells off that open rail end.
 
 .. list-table::
    :header-rows: 1

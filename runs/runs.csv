@@ -91,3 +91,6 @@ vlsu_20,2026-12-26,e65ed4c,vlsu,eco,-0.0878,-0.9156,0.0101,4143,0,,"first routed
 vlsu_21,2026-12-26,3f1a235,vlsu,signoff,-0.0803,-0.128,,1039,0,,"ECO joins rf_op_store's gate to the port buffers; DMA control ports and registers in the middle of the east edge; sign-off: routing and LVS clean, hold met, setup -80.3 ps (return credit counter behind three hold buffers), scan_out[14] -29.8 ps, 15 scan enable pins over the slew limit, drop 1.70% and 1.55% at 23.5 mW (partitions by their Liberty alone), 6 M4.S.2 markers inside u_bank0; flat func SS setup -94.4 ps, insertion 394.4 ps, skew 54.6 ps"
 vlsu_bank_12,2026-12-26,fb1ad16,vlsu_bank,signoff,0.0430,0,0.0176,,0,,"SIGNOFF PASS (29 checks) on the partition's GDS as written again by its final stage; same figures as vlsu_bank_11"
 vlsu_22,2026-12-26,43473aa,vlsu,signoff,-0.0175,-0.0882,,1039,0,89139,"SIGNOFF OPEN, 25 passed: routing, LVS, clocks and levels pass, hold met; setup -17.5 ps on dma_return_ready to the return queue's read copies, scan_out[14] -2.9 ps; one pin at 327 ps slew and the sensor's code[2] at 25 fF; drop 1.78% and 1.67% at 259.6 mW with the bumps fed over 16 um pads; 6 M4.S.2 markers inside u_bank0; flat func SS setup -31.1 ps, insertion 394.8 ps, skew 56.5 ps; sensor supply 1.006% on VDD"
+vlsu_bank_13,2026-12-26,d864bb9,vlsu_bank,signoff,0.0558,0,0.0174,,0,8259,"SIGNOFF PASS (28 checks, figures recorded): 25 supply vias beside memory signal pins left out; each chain runs out and back over two of four bands, clock to scan_out[0] 278 ps at SS (352 before)"
+vlsu_23,2026-12-26,20e057c,vlsu,signoff,0.0078,0,0.0055,670,,89139,"ECO bypasses hold buffers on setup misses and buffers limit pins; sensor registers beside the sensor; bump array placed by the sensor; open rail end east of the sensor blocked; sign-off (stopped in DRC): setup, hold and limits met, drop 1.64% and 1.55% at clock tree buffers at open rail ends beside partitions; flat timing passes, insertion 453.9 ps, skew 68.5 ps; sensor supply 0.905% and 0.846%"
+vlsu_24,2026-12-26,33822e6,vlsu,signoff,0.0060,0,0.0075,1135,0,89139,"SIGNOFF PASS (29 checks, figures recorded): a pair of M5 straps at each end of the channels' rails beside a partition; drop 1.355% and 1.318% at 260.2 mW; sensor supply 0.904% and 0.846%; flat func SS setup -0.5 ps on dma_fill_data[8] (port budget from the unit's mean arrival), insertion 387.5 ps, skew 55.9 ps"
