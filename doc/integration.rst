@@ -12,9 +12,9 @@ the *Wezen-VLSU specification*.
 These notes describe revision 1 of the design. In it the store crossbar
 carries 64-bit lanes, each partition holds a lane buffer, its drain words and
 its lane's slice of the west output queue, and only four-entry edge queues
-stand at the ports. The partition is signed off (run vlsu_bank_12); the top
-is routed with no marker, LVS clean and hold met, but not signed off (run
-vlsu_22 at fb1ad16, *Open items* below). Every figure below names the run
+stand at the ports. Both levels are signed off (runs vlsu_bank_13 and
+vlsu_25), and flat timing across them passes; the release is described under
+*Open items* below. Every figure below names the run
 that measured it. Where a figure of the design before the revision is given
 (run vlsu_10 for the top, vlsu_bank_08 for the partition), it is marked as
 such.
@@ -30,11 +30,11 @@ Outline and pins
      - signal pins
      - layers used
    * - ``vlsu``
-     - 286.776 by 310.832 um (run vlsu_22)
+     - 286.776 by 310.832 um (runs vlsu_22 to vlsu_25)
      - 2,261 on the die's edges (table below)
      - M1 to M7 for signals, M8 and M9 for the supply
    * - ``vlsu_bank``
-     - 128.52 by 64.26 um (run vlsu_bank_12)
+     - 128.52 by 64.26 um (run vlsu_bank_13)
      - 533 on M5, in four rows from 2.1 to 11.1 um inside the lower long
        edge (the spine edge)
      - M1 to M5
@@ -42,9 +42,9 @@ Outline and pins
 The top's abstract is made from its final layout (*Hand-off views*). The
 abstract of run vlsu_10, before the revision, obstructed every layer from M1
 to M9 over the whole die, so the chip routes nothing over the unit, and
-carried the sensor's body as a separate obstruction on M1 to M5. In run
-vlsu_22 the body stands at 134.388, 146.432 to 152.388, 164.432 um from the
-die's lower left corner, 88 nm or more from the partitions round it.
+carried the sensor's body as a separate obstruction on M1 to M5. In runs
+vlsu_22 to vlsu_25 the body stands at 134.388, 146.432 to 152.388, 164.432 um
+from the die's lower left corner, 88 nm or more from the partitions round it.
 
 The partition's abstract (run vlsu_bank_10) obstructs M1 to M4 over its
 outline and M5 everywhere but a window of 0.05 um round each signal pin,
@@ -57,8 +57,8 @@ rest, from about 103.6 to 116.604 um, at the crossbar end. The top's M6
 supply pairs cross every copy at 12.6, 34.2 and 55.8 um from its spine edge,
 the first 1.5 um beyond the last pin row.
 
-The top's pins stand on these edges and layers in the pin placement of run
-vlsu_22:
+The top's pins stand on these edges and layers in the pin placement of runs
+vlsu_22 to vlsu_25:
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +90,9 @@ vlsu_22:
 
 Lane ``n``'s 64 bits of ``rf_st_data`` and ``rf_ld_data`` on the west edge,
 and of ``dma_fill_data`` and ``dma_return_data`` on the east edge, stand
-within 30 um of the spine that partition ``n`` faces. In run vlsu_22 lanes 0,
-1, 4 and 5 lie between y = 40 and 119 um, and lanes 2, 3, 6 and 7 between
-y = 192 and 260 um. The other ``dma_`` ports stand within 24 um of the die's
+within 30 um of the spine that partition ``n`` faces. In runs vlsu_22 to
+vlsu_25 lanes 0, 1, 4 and 5 lie between y = 40 and 119 um, and lanes 2, 3,
+6 and 7 between y = 192 and 260 um. The other ``dma_`` ports stand within 24 um of the die's
 middle, between y = 131 and 154 um, beside the DMA port's control
 registers.
 
@@ -130,47 +130,46 @@ to the same insertion delay from a common point of the chip's tree. The
 tree to a partition clock pin, 250 ps the partition's own tree, and 45 ps is
 held back.
 
-The insertion delay of the revised design has not been measured, because its
-top is not routed. The figures below are those of the design before the
-revision, from the flat timing of run vlsu_10, on that top's unfinished
-routing with the sign-off command's extraction.
+The insertion delay below is from the flat timing of run vlsu_25 at the slow
+corner, across both levels with the extracted parasitics of each
+(``make flat-timing FLAT_STAGE=final``).
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks of ``clk``, slow corner, before the revision (run vlsu_10)
+   * - sinks of ``clk``, slow corner (run vlsu_25)
      - sinks
      - insertion
      - mean
      - skew
    * - partition flops
-     - 20,744
-     - 488.8 to 568.9 ps
-     - 530.3 ps
-     - 80.2 ps
+     - 21,728
+     - 342.5 to 362.0 ps
+     - 353.8 ps
+     - 19.5 ps
    * - SRAM clock pins
      - 40
-     - 524.1 to 571.7 ps
-     - 550.0 ps
-     - 47.7 ps
+     - 365.6 to 387.5 ps
+     - 377.8 ps
+     - 22.0 ps
    * - top flops
-     - 16,636
-     - 484.1 to 561.5 ps
-     - 515.3 ps
-     - 77.4 ps
+     - 9,229
+     - 331.5 to 363.6 ps
+     - 344.7 ps
+     - 32.1 ps
    * - sensor, internal clock
      - 1
-     - 497.2 ps
-     - 497.2 ps
+     - 369.7 ps
+     - 369.7 ps
      -
    * - all
-     - 37,421
-     - 484.1 to 571.7 ps
+     - 30,998
+     - 331.5 to 387.5 ps
      -
-     - 87.6 ps
+     - 56.0 ps
 
-The revised partition's own tree has a mean arrival of 187.8 ps from its clock
-pin at the slow corner, with 32.9 ps of skew (sign-off of run vlsu_bank_10).
+The partition's own tree has a mean arrival of 184.7 ps from its clock pin at
+the slow corner, with 14.2 ps of skew (sign-off of run vlsu_bank_13).
 
 ``clk_reg`` has no phase relation to ``clk``. Every crossing between them is
 made inside the unit.
@@ -267,10 +266,15 @@ rail.
 
 The drop analysis feeds the unit from a bump for each rail every 50 um in
 both directions, the VSS bumps offset from the VDD bumps by 25 um in both
-directions: 36 VDD and 30 VSS bumps on the die of run vlsu_21. Each bump is
+directions. The chip must place its bump array so that the sensor's centre
+(143.388, 155.432 in the unit's outline) lies midway between a VDD bump and
+the VSS bump diagonally beside it, the VDD bump 12.5 um below and to the west
+of it, which puts a bump of each rail 17.7 um from the sensor. Each bump is
 taken as a pad 16 um square on the M9 straps beneath it, and feeds the three
-straps of its rail under the pad at points 2 um apart (972 VDD and 810 VSS
-points). A sparser bump array, or pads under 16 um, need a new drop analysis.
+straps of its rail under the pad at points 2 um apart, for every bump whose
+centre lies on the die (36 bumps and 972 points on VDD, 36 bumps and 918
+points on VSS). Another placement of the array, a sparser array, or pads under
+16 um, need a new drop analysis.
 The drop in the package and the bumps is outside the unit's limit. The
 partition's own analysis feeds its straps only where the top's M6 pairs cross
 them, 153 points a rail (run vlsu_bank_11). The analysis takes 2.5 mW for
@@ -279,9 +283,8 @@ each of the 32 SRAMs of 256x64, 1.5 mW for each of the 8 SRAMs of 64x64,
 workload run; the sign-off's analysis adds the SRAMs' internal power under
 the workload on top, so it judges more current than that.
 
-The top's drop and the drop at the sensor's supply pins have not been
-analysed on the revised design. The figures marked below are those of the
-design before the revision.
+The drop figures below are the sign-off command's analysis and
+``make sensor-ir`` on it, each at the unit's power of its run.
 
 .. list-table::
    :header-rows: 1
@@ -291,16 +294,16 @@ design before the revision.
      - measured, VDD and VSS
    * - top, feed points to every cell and partition pin
      - 1.5%
-     - 1.78% and 1.67% (run vlsu_22)
+     - 1.355% and 1.318%, at partition supply pins (run vlsu_25)
    * - partition, from where the top's M6 pairs cross its M5 straps
      - 0.5%
-     - 0.461% and 0.448%, at a 256x64 SRAM (run vlsu_bank_11)
+     - 0.461%, at a 256x64 SRAM (run vlsu_bank_13)
    * - total at any cell
      - 2%
      -
    * - sensor's supply pins
      - 1%
-     - 1.006% and 0.035% (run vlsu_22)
+     - 0.904% and 0.846% (run vlsu_25, ``make sensor-ir``)
 
 Scan
 ====
@@ -449,7 +452,7 @@ must hold the sensor's keep-out on M1 to M5. It fails on a missing, empty or
 unreadable view and on any warning while a view is read.
 
 ``make views`` built and read back every view of both levels from runs
-vlsu_22 and vlsu_bank_12 (``views: PASS`` for the layout and timing views of
+vlsu_25 and vlsu_bank_13 (``views: PASS`` for the layout and timing views of
 each level). The flow writes no SPEF of a top whose routing has shorts; the
 views of run vlsu_10, before the revision, were built from the sign-off
 command's extraction instead, with
@@ -466,43 +469,21 @@ rests on that model, derated by 10%, and is an estimate.
 Open items
 ==========
 
-Each item stands in ``signoff/pending``, under the key given, or in the
-README with its figure.
+Both levels pass the sign-off command (runs vlsu_bank_13 and vlsu_25), and
+the project's own checks pass on them: flat timing, insertion and skew, the
+drop at the sensor's supply pins, the floorplan and scan check, the scan
+shift simulation and the SLVT share. What remains open:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-     - run
-   * - DRC (``vlsu:drc``)
-     - six markers of M4.S.2 (40 nm) inside ``u_bank0``, between the M4
-       enclosure of a supply via at an SRAM's supply pin and a signal wire
-       24 nm from it. The partition's own run samples other places of its
-       layout and did not see them; the other copies were not sampled.
-     - vlsu_22
-   * - top timing (``vlsu:slack``)
-     - setup at SS in ``func`` misses by 17.5 ps on ``dma_return_ready`` to
-       the return queue's read copies, which stand with their words along
-       the east edge, and by 2.9 ps on ``u_bank7``'s ``scan_out[0]`` to
-       ``scan_out[14]``; hold is met in both modes at every corner. Routing
-       and LVS are clean.
-     - vlsu_22
-   * - slew and load (``vlsu:electrical``)
-     - one pin at 327 ps against 320 ps at SS, and the sensor's ``code[2]``
-       output at 25 fF against its 20 fF limit, at every corner.
-     - vlsu_22
-   * - top drop (``vlsu:ir``)
-     - 1.78% on VDD and 1.67% on VSS against 1.5% at 259.6 mW, each
-       partition at its own run's 29.5 mW, at a clock leaf buffer beside the
-       sensor's east edge, with each bump fed over its 16 um pad.
-     - vlsu_22
-   * - flat timing (``flat_timing``)
-     - ``func`` setup -31.1 ps at SS on the same return queue paths; hold,
-       ``func`` at FF and ``shift`` met. Clock insertion is 394.8 ps with
-       56.5 ps of skew at SS, within 595 and 100 ps.
-     - vlsu_22, ``make flat-timing FLAT_STAGE=final``
-   * - sensor's supply drop (``sensor_ir``)
-     - 1.006% on VDD and 0.035% on VSS against 1%. The nearest VDD bump
-       stands 27 um from the sensor, the nearest VSS bump 8.5 um.
-     - vlsu_22, ``make sensor-ir``
+   * - release 1.0
+     - ``make signoff`` has not yet run once from a clean checkout. The two
+       sign-offs ran on the layouts that the committed flow built stage by
+       stage; the release record follows that run.
+   * - crossbar path width
+     - the load crossbar's path carries 71 bits and the store crossbar's 64,
+       where the requirements give 72 bits a path (*Load crossbar* and
+       *Store data path* in the specification).

@@ -203,3 +203,42 @@ own registers, from which the top's constraints count; the same path has
      - 64,401
      - 68,792
      - 68,148
+
+Run 25
+======
+
+Run 25 is the flow at 1139c7f: the ECO stage's rounds repair setup to 30 ps
+instead of 10 ps, the margin that flat timing's later port reference needs.
+Every stage before the ECO stage is run 24's. The rounds went on for 49
+rounds and ended at +2.9 ps of setup and +5.9 ps of hold in the layout tool's
+own view, the same worst slack as before, but the input paths that flat
+timing had missed now have room: flat setup at SS in ``func`` is +2.1 ps,
+and every mode and corner of flat timing passes.
+
+
+Its sign-off, run with ``--record`` beside the partition's run vlsu_bank_13,
+passes every check::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 186 of the die's 928 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS vlsu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +5.7 ps at SS in ``func`` and hold +7.1 ps at FF; the drop is 1.355%
+on VDD and 1.318% on VSS at 260.2 mW, and 0.904% and 0.846% at the sensor's
+supply pins. Flat timing passes in both modes at both corners, with clock
+insertion 387.5 ps and skew 56.0 ps at SS. The floorplan and scan check, the
+scan shift simulation of all 21 chains, the SLVT share (4.4%, 20.8%, 11.8%)
+and ``make views`` on both levels pass.
+
+An earlier sign-off of run 25 in a second checkout was stopped: that checkout
+could not see the partition's sign-off run, so its drop analysis counted the
+partitions by their Liberty alone (0.79%) and its levels check would have
+failed.
+
+What was not run: ``make signoff`` from a clean checkout, which the release
+needs. The sign-offs above ran on the layouts that the committed flow built
+stage by stage.

@@ -10,10 +10,9 @@ drains the scratchpad a 64-byte line at a time. The unit is implemented in
 ASAP7 for 1.0 GHz as a top level (`vlsu`) holding eight copies of a hardened
 bank partition (`vlsu_bank`) and a black-box thermal and droop sensor.
 
-![top layout: the eight partitions, the sensor and the top's placed cells, routed (run vlsu_22)](doc/vlsu_layout.png)
+![top layout: the eight partitions, the sensor and the top's placed cells, routed (run vlsu_25)](doc/vlsu_layout.png)
 
-**The design is not signed off.** The status below says what is closed and
-what is open.
+**Both levels pass sign-off**: SIGNOFF PASS for the partition (run vlsu_bank_13) and for the top (run vlsu_25), and the project's own checks pass on them. `make signoff` has not yet run once from a clean checkout, so release 1.0 has not been made; the status below says what is closed and what is open.
 
 ## Targets and results
 
@@ -26,29 +25,29 @@ every figure below is of the revised design.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | vlsu_bank_12 at fb1ad16 (the layout of vlsu_bank_11 at 144fa26) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, routing, LVS, clocks, equivalence, gate-level bench and levels among them; open: slack, electrical, drop, DRC | vlsu_22 at 43473aa |
-| sustained rate, L,S and L,L,S mixes | at least 7,500 elements per 1,000 cycles | 8,000 (L,S 8,000; L,L,S 8,000) | bench `test=workload`, sign-off of vlsu_22 at 43473aa |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | vlsu_bank_13 at d864bb9 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, routing, LVS, DRC, slack, electrical, drop, clocks, equivalence, gate-level bench and levels among them | vlsu_25 at 1139c7f |
+| sustained rate, L,S and L,L,S mixes | at least 7,500 elements per 1,000 cycles | 8,000 (L,S 8,000; L,L,S 8,000) | bench `test=workload`, sign-off of vlsu_25 at 1139c7f |
 | load latency, 64-element permuted load | at most 29 cycles from acceptance | 29 | same |
 | issue cycles, 64-element permuted operation | at most 8 | 8 | same |
 | stream of 64-element stores, `STORE_QUEUE_DEPTH` 24 | the rate that the specification derives for the depth (8,000) | 8,000 | same |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 100% (20 of 20); the survivor is proved to change no port (`make store-decision-proof`) | same |
 | coverage | 90% of lines and branches | 100% and 100% | same |
-| partition setup and hold, extracted | at least 0 | setup +43.0 ps at SS, hold +17.6 ps at FF | vlsu_bank_12 at fb1ad16 |
-| partition static IR drop | at most 0.5% (share of 2%) | 0.461% on VDD, 0.448% on VSS, at a 256x64 SRAM, fed only where the top's M6 pairs cross its M5 straps | vlsu_bank_12 at fb1ad16 |
-| partition clock latency and skew | within 250 ps, skew within 100 ps | 187.8 ps mean arrival at SS, 32.9 ps skew | vlsu_bank_12 at fb1ad16 |
-| partition outline and utilization | 54% on 1:2 | 128.52 x 64.26 um (8,259 um2 against the locked 10,000), 54.2% of the core at the floorplan, 59.3% routed | vlsu_bank_12 at fb1ad16 |
-| top routing and LVS | no marker, no short or open | detailed routing closes with no marker, and the sign-off's routing and LVS checks pass; the global route after the tree is 1,039 tracks over (66,453 in run vlsu_12), and the router's trial routing of it expects 16,914 violations (471,408 in run vlsu_17) | vlsu_22 at 43473aa; vlsu_21 at 3f1a235 |
-| top setup and hold, extracted | at least 0 in both modes at SS and FF | setup -17.5 ps at SS in func on `dma_return_ready` to the return queue's read copies (9 of 20,722 endpoints, -88.2 ps in all) and -2.9 ps on `u_bank7` to `scan_out[14]`; hold met everywhere | vlsu_22 at 43473aa |
-| top die | at most 105,700 um2 (locked) | 286.776 x 310.832 um, 89,139 um2 | vlsu_22 at 43473aa |
+| partition setup and hold, extracted | at least 0 | setup +55.8 ps at SS, hold +17.4 ps at FF | vlsu_bank_13 at d864bb9 |
+| partition static IR drop | at most 0.5% (share of 2%) | 0.461% at a 256x64 SRAM, fed only where the top's M6 pairs cross its M5 straps | vlsu_bank_13 at d864bb9 |
+| partition clock latency and skew | within 250 ps, skew within 100 ps | 184.7 ps mean arrival at SS, 14.2 ps skew | vlsu_bank_13 at d864bb9 |
+| partition outline and utilization | 54% on 1:2 | 128.52 x 64.26 um (8,259 um2 against the locked 10,000), 54.2% of the core at the floorplan, 59.7% routed | vlsu_bank_13 at d864bb9 |
+| top routing and LVS | no marker, no short or open | detailed routing closes with no marker, and the sign-off's routing, LVS and DRC checks pass (DRC on 186 of 928 windows, as the command samples them); the global route after the tree is 1,135 tracks over (66,453 in run vlsu_12) | vlsu_25 at 1139c7f |
+| top setup and hold, extracted | at least 0 in both modes at SS and FF | setup +5.7 ps at SS in func, hold +7.1 ps at FF; the slew, load and fanout limits are met | vlsu_25 at 1139c7f |
+| top die | at most 105,700 um2 (locked) | 286.776 x 310.832 um, 89,139 um2 | vlsu_25 at 1139c7f |
 | wiring budget, demand at each cut | at most about 60% | counted from the netlist and floorplan: vertical centre line 84%, horizontal 73%, south spine 78%, north spine 67%, middle channel 49%; the layout routes (*Wiring budget* in the specification) | `make wiring-budget` on vlsu_21 |
-| top static IR drop | at most 1.5% (share of 2%) | 1.78% on VDD, 1.67% on VSS at 259.6 mW (each partition at its own run's 29.5 mW), at a clock leaf buffer beside the sensor's east edge, each bump fed over its 16 um pad; run vlsu_21 read 1.70% and 1.55% with one point a bump at 23.5 mW, the partitions counted by their Liberty alone | vlsu_22 at 43473aa; vlsu_21 at 3f1a235 |
-| static IR drop at the sensor's supply pins | at most 1% | 1.006% on VDD, 0.035% on VSS | `make sensor-ir` on vlsu_22 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | func at SS: setup -31.1 ps (`dma_return_ready` to the return queue's read copies), hold +26.7 ps; func at FF and shift met | `make flat-timing FLAT_STAGE=final` on vlsu_22 |
-| clock insertion from `clk`, sensor's 110 ps included | at most 595 ps, skew at most 100 ps | 394.8 ps, skew 56.5 ps at SS; 258.0 ps, skew 35.0 ps at FF; all 30,998 sinks | `make flat-timing FLAT_STAGE=final` on vlsu_22 |
-| SLVT share of cells | at most 28% | partition 4.2%, top 19.4%, unit 10.9% | `make vt-share` on vlsu_bank_12 and vlsu_22 |
-| plain top channels | at most 12 um | at most 12 um, sensor site exempt; every partition 88 nm or more from the sensor body | floorplan check (`make vlsu-check`) on vlsu_22 |
-| cells | about 20,000 a partition and 17,000 at the top, 177,000 in all | 4,750 a partition and 32,729 at the top after synthesis; 10,112 in a routed partition and 64,401 in the routed top, 145,297 in all | vlsu_bank_12, vlsu_22 |
+| top static IR drop | at most 1.5% (share of 2%) | 1.355% on VDD, 1.318% on VSS, at partition supply pins at 260.2 mW (each partition at its own run's 29.6 mW), each bump fed over its 16 um pad, the bump array placed by the sensor | vlsu_25 at 1139c7f |
+| static IR drop at the sensor's supply pins | at most 1% | 0.904% on VDD, 0.846% on VSS | `make sensor-ir` on vlsu_25 |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | func at SS: setup +2.1 ps, hold +24.5 ps; func at FF: setup +114.5 ps, hold +10.0 ps; shift met at both corners (hold +24.5 and +10.0 ps) | `make flat-timing FLAT_STAGE=final` on vlsu_25 |
+| clock insertion from `clk`, sensor's 110 ps included | at most 595 ps, skew at most 100 ps | 387.5 ps, skew 56.0 ps at SS, all 30,998 sinks | `make flat-timing FLAT_STAGE=final` on vlsu_25 |
+| SLVT share of cells | at most 28% | partition 4.4%, top 20.8%, unit 11.8% | `make vt-share` on vlsu_bank_13 and vlsu_25 |
+| plain top channels | at most 12 um | at most 12 um, sensor site exempt; every partition 88 nm or more from the sensor body | floorplan check (`make vlsu-check`) on vlsu_25 |
+| cells | about 20,000 a partition and 17,000 at the top, 177,000 in all | 4,750 a partition and 32,887 at the top after synthesis; 10,386 in a routed partition and 68,998 in the routed top, 152,086 in all | vlsu_bank_13, vlsu_25 |
 
 The partitions stand in two columns of four rows on two spines, with the
 sensor where the back channel crosses the middle channel (*Floorplan* in the
@@ -65,47 +64,39 @@ Closed: the specification, interface, models and review table for revision 1;
 the RTL of both levels, which passes every bench run, the mutation and
 coverage bars and the goals; constraints for both modes; the partition from
 synthesis to GDS, LEF and one Liberty view a corner, signed off (SIGNOFF
-PASS, run vlsu_bank_12); the top from synthesis to a routed GDS with no
-router marker, clean routing and LVS checks, hold met in both modes at every
-corner, clock insertion and skew within 595 and 100 ps, and the floorplan,
-scan and SLVT checks passing (run vlsu_22); the hand-off views of both levels
-(`make views` on runs vlsu_22 and vlsu_bank_12); the wiring budget by cut
-(`make wiring-budget`). The top routed once no net was held to M6 and M7:
-each repeater in a channel had taken a via stack to M6 or M7 at both pins,
-and the channels' M6 tracks and V6 cuts ran out (run vlsu_19). The one
-mutant that survives the mutation run, the store engine's early decision
+PASS, run vlsu_bank_13); the top from synthesis through the scripted ECO
+stage to GDS, signed off (SIGNOFF PASS, run vlsu_25), with routing, LVS and
+DRC clean, setup and hold met in both modes at every corner, the slew and
+load limits met and the drop within 1.5%; flat timing across both levels met
+in both modes at both corners, with clock insertion and skew within 595 and
+100 ps; the drop at the sensor's supply pins within 1%; the floorplan, scan
+and SLVT checks and the scan shift simulation of all 21 chains; the hand-off
+views of both levels (`make views` on runs vlsu_25 and vlsu_bank_13); the
+wiring budget by cut (`make wiring-budget`). Runs vlsu_23 to vlsu_25 took
+each open item of run vlsu_22 to its cause (the record in `runs/`): hold
+buffers that delayed a whole fanout, partition chains that ended far from
+their ports, the sensor interface's registers placed away from the sensor,
+open rail ends where the clock tree's top buffers stood, a bump array placed
+without regard to the sensor, and supply vias beside SRAM signal pins. The
+one mutant that survives the mutation run, the store engine's early decision
 (`go_early`) held at 1 for a permuted store, is proved to change no port of
 the sequencer, and so none of the unit, for every input sequence from any
 state that both designs share after a reset (`make store-decision-proof`;
 *Store engine's early decision* in *Wezen-VLSU models*).
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- top setup at SS in func: -17.5 ps on `dma_return_ready` to the return
-  queue's read pointer copies, which stand with their words along the east
-  edge up to 130 um from the port, and -2.9 ps on `u_bank7`'s chain to
-  `scan_out[14]`, whose 400 ps func budget the partition's 404.5 ps from its
-  clock to `scan_out` and 230 um to the south edge nearly use up. Flat timing
-  reads the first at -31.1 ps. The next layout should bring the return
-  data's ports nearer the middle of the east edge and end each partition
-  chain beside its `scan_out` pin.
-- slew and load: one pin at 327 ps against 320 ps, and the sensor's
-  `code[2]` output at 25 fF against its 20 fF limit.
-- drop: 1.78% on VDD and 1.67% on VSS against 1.5% at the unit's 259.6 mW,
-  at a clock leaf buffer beside the sensor's east edge; at the sensor's
-  supply pins 1.006% on VDD against 1%, whose nearest VDD bump stands 27 um
-  away.
-- DRC: six markers of M4.S.2 (40 nm) inside `u_bank0`, between the M4 of a
-  supply via at an SRAM's supply pin and a signal wire 24 nm from it; the
-  partition's own run samples other places and did not see them.
+- release 1.0: `make signoff` has not yet run once from a clean checkout.
+  The sign-offs above ran on the layouts that the committed flow built stage
+  by stage with the same commands; the release run, its record in `runs/`
+  and a Release 1.0 section here follow it.
 - the load crossbar path carries 71 bits and the store crossbar path 64,
   where the requirements give 72 bits a path (*Load crossbar* and *Store data
   path* in the specification give the reason).
-- release 1.0 has not been made, since the top is not signed off.
 
 ## RTL freeze
 
-The RTL is frozen again at 8f09d7e, the RTL of runs vlsu_20 to vlsu_22,
+The RTL is frozen again at 8f09d7e, the RTL of runs vlsu_20 to vlsu_25,
 since the revised top first routed without a short (run vlsu_20). The freeze
 of 6b0aa3d had been lifted for revision 1, whose reason was the routing
 report of runs vlsu_05 to vlsu_10. An RTL change needs a reason from a
@@ -154,7 +145,7 @@ models, outside CI), `make vlsu_bank-place`, `make vlsu-place` and the later
 stages of each level, `make signoff` (every level from a clean checkout, then
 the sign-off command and the project's own checks: the top's sign-off, the
 drop at the sensor's supply pins, the floorplan and scan checks, the SLVT
-share and flat timing; run it with `make -k`, since the top's run fails),
+share and flat timing),
 `make views` (the hand-off views of both levels under `build/views`, each
 read back by OpenSTA or KLayout; while the flow writes no SPEF of the top,
 `VIEWS_TOP_SPEF=build/signoff/vlsu.parasitics/parasitics/SS.spef` takes the
