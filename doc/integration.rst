@@ -242,16 +242,10 @@ level, or a chip that places them itself) must hold the top side.
      - 300 ps at the slow corner
      - the top's tree
 
-The partition meets its side with +43.0 ps of setup and +17.6 ps of hold
-slack (sign-off of run vlsu_bank_10). The top side has not been measured on
-the revised design, because flat timing needs a routed top. At the global
-route's estimate of run vlsu_14, without repair and on the partition's timing
-model, the worst path across a boundary runs from ``u_bank0/st_read_data`` to
-the store crossbar's stage, at -88.6 ps. Before the revision, flat timing of
-run vlsu_10 gave -274.7 ps of setup at SS across a boundary, from
-``u_bank4/ld_data`` to the load crossbar's top stage, where the top side took
-841 ps. Hold across the boundaries was +154.2 ps at SS and +30.5 ps at FF in
-that run.
+The partition meets its side with +55.8 ps of setup and +17.4 ps of hold
+slack (sign-off of run vlsu_bank_13). Across the boundaries, flat timing of
+run vlsu_25 gives +5.8 ps of setup and +139.7 ps of hold at SS in ``func``,
+and +51.8 ps of hold at FF.
 
 Power
 =====
@@ -339,10 +333,12 @@ inverter, so every chain is true from ``scan_in`` to ``scan_out``.
      - ``clk_reg``
      - 59
 
-The chain lengths are those of the placed netlists of runs vlsu_14 and
-vlsu_bank_10, 31,013 flops in all. No chain mixes the two clocks. No scan
-shift simulation of the revised top is recorded. Before the revision every
-chain shifted in the scan simulation of run vlsu_10.
+The chain lengths are those of the placed netlists of runs vlsu_25 and
+vlsu_bank_13, 31,014 flops in all. No chain mixes the two clocks. Each
+partition chain runs out from its ports along one band of flops and back
+along the next, so that both of its ends stand beside ``scan_in`` and
+``scan_out``. Every chain shifted in the scan shift simulation of run
+vlsu_25 (``make vlsu-scan-sim``).
 
 Resets
 ======
@@ -408,10 +404,9 @@ Hand-off views
 
 ``make views`` writes every view of both levels from the final layouts into
 ``build/views/vlsu_bank`` and ``build/views/vlsu``, and reads each one back.
-None is committed. It has not been run on the revised design, whose top has
-no final layout yet. The partition's flow writes its LEF abstract and one
-Liberty view a corner itself, and the top's stages of run vlsu_14 used those
-of run vlsu_bank_10.
+None is committed. The partition's flow writes its LEF abstract and one
+Liberty view a corner itself, and the top's stages from the clock tree on
+time the partition with those views (runs vlsu_25 and vlsu_bank_13).
 
 .. list-table::
    :header-rows: 1
