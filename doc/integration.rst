@@ -13,8 +13,8 @@ These notes describe revision 1 of the design. In it the store crossbar
 carries 64-bit lanes, each partition holds a lane buffer, its drain words and
 its lane's slice of the west output queue, and only four-entry edge queues
 stand at the ports. Both levels are signed off (runs vlsu_bank_13 and
-vlsu_25), and flat timing across them passes; the release is described under
-*Open items* below. Every figure below names the run
+vlsu_25), and flat timing across them passes. Release 1.0 is commit 95a7ec5,
+on whose clean checkout ``make signoff`` gave the same figures. Every figure below names the run
 that measured it. Where a figure of the design before the revision is given
 (run vlsu_10 for the top, vlsu_bank_08 for the partition), it is marked as
 such.
@@ -464,21 +464,11 @@ rests on that model, derated by 10%, and is an estimate.
 Open items
 ==========
 
-Both levels pass the sign-off command (runs vlsu_bank_13 and vlsu_25), and
-the project's own checks pass on them: flat timing, insertion and skew, the
-drop at the sensor's supply pins, the floorplan and scan check, the scan
-shift simulation and the SLVT share. What remains open:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - state
-   * - release 1.0
-     - ``make signoff`` has not yet run once from a clean checkout. The two
-       sign-offs ran on the layouts that the committed flow built stage by
-       stage; the release record follows that run.
-   * - crossbar path width
-     - the load crossbar's path carries 71 bits and the store crossbar's 64,
-       where the requirements give 72 bits a path (*Load crossbar* and
-       *Store data path* in the specification).
+Both levels pass the sign-off command (runs vlsu_bank_13 and vlsu_25, and
+the release run of ``make signoff`` at 95a7ec5), and the project's own checks
+pass on them: flat timing, insertion and skew, the drop at the sensor's
+supply pins, the floorplan and scan check, the scan shift simulation and the
+SLVT share. What remains open is the width of the crossbar paths: the load
+crossbar's path carries 71 bits and the store crossbar's 64, where the
+requirements give 72 bits a path (*Load crossbar* and *Store data path* in
+the specification).

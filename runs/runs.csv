@@ -95,3 +95,4 @@ vlsu_bank_13,2026-12-26,d864bb9,vlsu_bank,signoff,0.0558,0,0.0174,,0,8259,"SIGNO
 vlsu_23,2026-12-26,20e057c,vlsu,signoff,0.0078,0,0.0055,670,,89139,"ECO bypasses hold buffers on setup misses and buffers limit pins; sensor registers beside the sensor; bump array placed by the sensor; open rail end east of the sensor blocked; sign-off (stopped in DRC): setup, hold and limits met, drop 1.64% and 1.55% at clock tree buffers at open rail ends beside partitions; flat timing passes, insertion 453.9 ps, skew 68.5 ps; sensor supply 0.905% and 0.846%"
 vlsu_24,2026-12-26,33822e6,vlsu,signoff,0.0060,0,0.0075,1135,0,89139,"SIGNOFF PASS (29 checks, figures recorded): a pair of M5 straps at each end of the channels' rails beside a partition; drop 1.355% and 1.318% at 260.2 mW; sensor supply 0.904% and 0.846%; flat func SS setup -0.5 ps on dma_fill_data[8] (port budget from the unit's mean arrival), insertion 387.5 ps, skew 55.9 ps"
 vlsu_25,2026-12-26,1139c7f,vlsu,signoff,0.0057,0,0.0071,1135,0,89139,"SIGNOFF PASS (29 checks, figures recorded): ECO rounds repair setup to 30 ps; flat timing passes in both modes at both corners (func SS setup +2.1 ps), insertion 387.5 ps, skew 56.0 ps; drop 1.355% and 1.318% at 260.2 mW; sensor supply 0.904% and 0.846%"
+release_1_0,2026-12-26,95a7ec5,both,signoff,0.0057,0,0.0071,1135,0,89139,"make signoff on a clean clone: SIGNOFF PASS for vlsu_bank (29 checks) and vlsu (30 checks, record included); every own check passes; figures equal to runs vlsu_bank_13 and vlsu_25"

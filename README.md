@@ -12,7 +12,10 @@ bank partition (`vlsu_bank`) and a black-box thermal and droop sensor.
 
 ![top layout: the eight partitions, the sensor and the top's placed cells, routed (run vlsu_25)](doc/vlsu_layout.png)
 
-**Both levels pass sign-off**: SIGNOFF PASS for the partition (run vlsu_bank_13) and for the top (run vlsu_25), and the project's own checks pass on them. `make signoff` has not yet run once from a clean checkout, so release 1.0 has not been made; the status below says what is closed and what is open.
+**The design is signed off.** `make signoff` on a clean checkout of the
+release commit 95a7ec5 gives SIGNOFF PASS for the partition and the top, and
+the project's own checks pass (*Release 1.0* below). The status below says
+what is closed and what is open.
 
 ## Targets and results
 
@@ -86,13 +89,21 @@ state that both designs share after a reset (`make store-decision-proof`;
 
 Open:
 
-- release 1.0: `make signoff` has not yet run once from a clean checkout.
-  The sign-offs above ran on the layouts that the committed flow built stage
-  by stage with the same commands; the release run, its record in `runs/`
-  and a Release 1.0 section here follow it.
 - the load crossbar path carries 71 bits and the store crossbar path 64,
   where the requirements give 72 bits a path (*Load crossbar* and *Store data
   path* in the specification give the reason).
+
+## Release 1.0
+
+Release 1.0 is commit 95a7ec5. `make signoff` ran once on a clean clone of
+it, with `build/` a link to an empty folder, and gave SIGNOFF PASS for
+`vlsu_bank` (29 checks) and `vlsu` (30 checks, the record check among them),
+with every own check passing: the drop at the sensor's supply pins, the
+floorplan and scan checks, the scan shift simulations, the four-state reset
+simulations, the SLVT share and flat timing. Its layouts give the same
+figures as runs vlsu_bank_13 and vlsu_25, which the table above names;
+[runs/release_1_0.rst](runs/release_1_0.rst) holds its verdicts and report
+lines.
 
 ## RTL freeze
 
