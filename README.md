@@ -103,7 +103,10 @@ floorplan and scan checks, the scan shift simulations, the four-state reset
 simulations, the SLVT share and flat timing. Its layouts give the same
 figures as runs vlsu_bank_13 and vlsu_25, which the table above names;
 [runs/release_1_0.rst](runs/release_1_0.rst) holds its verdicts and report
-lines.
+lines, and [runs/vlsu_25_flat_timing.rst](runs/vlsu_25_flat_timing.rst) its
+flat timing's worst paths and clock insertion by sink group. `make views`
+on the same clean checkout built and read back every hand-off view of both
+levels.
 
 ## RTL freeze
 
