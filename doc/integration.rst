@@ -115,6 +115,8 @@ Clocks
      - 10 ns
      - asynchronous to ``clk``, used only by the register port
 
+``clk`` may run at any frequency up to 1.0 GHz.
+
 ``clk`` enters on M5 at x = 113.772 um of the south edge, and ``clk_reg`` on
 M5 at x = 100.428 um (pin placement of run vlsu_14). A trunk takes ``clk`` up
 the middle channel to the centre of the die, where a balanced tree drives the
@@ -172,7 +174,9 @@ The partition's own tree has a mean arrival of 184.7 ps from its clock pin at
 the slow corner, with 14.2 ps of skew (sign-off of run vlsu_bank_13).
 
 ``clk_reg`` has no phase relation to ``clk``. Every crossing between them is
-made inside the unit.
+made inside the unit. ``clk_reg`` may be stopped while neither reset is
+asserted. A register access then waits until ``clk_reg`` runs again, and the
+``clk`` side is not held by it.
 
 Port timing
 ===========

@@ -5,7 +5,9 @@ Wezen-VLSU interface
 This is what is seen at the ports and registers of ``vlsu``. Every port is
 synchronous to ``clk`` except the register port, which is synchronous to
 ``clk_reg``. Inputs are sampled, and outputs change, on the rising edge.
-Function and issue order are given in the *Wezen-VLSU specification*.
+``rf_op_ready`` depends on ``rf_op_store`` in the same cycle, so
+``rf_op_store`` must not depend on ``rf_op_ready``. Function and issue order
+are given in the *Wezen-VLSU specification*.
 
 Handshakes
 ==========
@@ -15,10 +17,13 @@ both high. Valid, once high, stays high with its payload stable until the
 transfer. Ready may rise and fall at any time, and except for
 ``dma_fill_ready`` it does not wait for valid. No ready is high while the
 logic behind it is in reset, and every ready is low in the cycle in which its
-domain's reset is asserted. After ``rst_n`` is released, ``dma_fill_ready``
-stays low for one cycle longer than the other readies, because a fill's words
-enter the partitions one cycle after its acceptance and the partitions leave
-reset two cycles after the top.
+domain's reset is asserted. ``rf_ld_valid`` and ``dma_return_valid`` can stay
+high in the cycle in which ``rst_n`` is asserted and in the two after it. A
+row or line can still be transferred in those three cycles, and it is then
+the next one of an item in flight, with its data. After ``rst_n`` is
+released, ``dma_fill_ready`` stays low for one cycle longer than the other
+readies, because a fill's words enter the partitions one cycle after its
+acceptance and the partitions leave reset two cycles after the top.
 
 Ports
 =====
@@ -193,12 +198,12 @@ Operations
 
 An operation is one transfer on ``rf_op``. A store's data follows as
 ``ceil(length / 8)`` transfers on ``rf_st``, rows in order, stores in the order
-of their operations. A row may be presented in the same cycle as its operation
-or later, never earlier. Lanes of the last row at or past the length are
-ignored. ``rf_st_ready`` is high only while an accepted store still owes rows
-and the unit has room for a row. A store's rows are not taken in the cycle in
-which the store is accepted, ``rf_st_ready`` can rise in the cycle after, and
-a row presented while no accepted store owes rows is not taken. A BANK_HASH
+of their operations. A row may be presented from the cycle in which its
+operation is presented and is taken only after the operation's transfer.
+Lanes of the last row at or past the length are ignored. ``rf_st_ready`` is
+high only while an accepted store still owes rows and the unit has room for a
+row. It can rise in the cycle after the store is accepted, and a row
+presented while no accepted store owes rows is not taken. A BANK_HASH
 write that waits for the unit to empty does not hold ``rf_st_ready`` low.
 
 ``rf_op_ready``, ``dma_fill_ready`` and ``dma_drain_ready`` are low while more
@@ -250,8 +255,8 @@ acknowledged.
      - RW
      - 0
      - bit ``r`` is the hash mode of region ``r`` (words ``1024r`` to
-       ``1024r + 1023``); bits 31:8 read 0. A write is applied when the unit
-       is empty and acknowledged after that
+       ``1024r + 1023``). A write is applied when the unit is empty and
+       acknowledged after that
    * - 0x004
      - SENSOR_TRIM
      - RW
@@ -295,6 +300,8 @@ acknowledged.
      - 0
      - operations issued in row order; as LOAD_COUNT
 
+Other bits of these registers read 0 and ignore writes.
+
 Requests that meet
 ==================
 
@@ -333,9 +340,13 @@ Requests that meet
        and ``reg_ack`` rises
    * - register access while ``rst_n`` is asserted
      - ``reg_ack`` stays low until ``rst_n`` is released; the access is then
-       performed on the reset register values
+       performed on the reset register values. An access performed before the
+       assertion may still be acknowledged during the reset, with the values
+       from before it
    * - ``rst_reg_n`` asserted during an access
      - the access is performed once or not at all; registers keep their values
    * - ``rst_n`` asserted with items in flight
-     - every item in flight is lost and may be partly performed; no load row,
-       return line or acknowledge of such an item appears after the reset
+     - every item in flight is lost and may be partly performed; a load row
+       or return line can still be transferred early in the reset
+       (*Handshakes*), and no load row, return line or acknowledge of such an
+       item appears after the reset

@@ -242,8 +242,8 @@ east input register. The sequencer accepts an operation or a line only while
 the queue holds at most six items, counting the lines accepted in the cycle
 before, so that an operation and a drain line accepted together always find
 room. The issue queue is also the only bound on the stores that wait for
-rows: with six items queued and one in the store engine, at most 56 rows are
-owed.
+rows: with seven items queued and one in the store engine, at most 64 rows
+are owed.
 
 Decode and classification
 -------------------------
@@ -398,8 +398,9 @@ A drain line accepted in the cycle lowers the limit of the first case to 2
 and rules out the other two. The store engine's decision in the cycle counts
 only when its item has already started, because a first decision can depend
 on a row that arrives late in the cycle. Back-to-back 64-element
-loads of the permuted classes and of the aligned small powers are therefore
-accepted 8 cycles apart, and other row-order loads may be accepted later. A
+loads of the permuted classes and of the aligned small powers into an idle
+unit are therefore accepted 7 cycles apart for the first two and 8 cycles
+apart for every later pair, and other row-order loads may be accepted later. A
 load presented behind a permuted store whose rows are in is accepted in the
 cycle of the store's last decision, and its first slot follows the store's
 last slot directly.
@@ -957,7 +958,9 @@ early, because its store must be accepted first.
        the sensor trim (to 0); operations and lines in flight are lost and may
        be partly performed
      - a register access waits, with ``reg_ack`` low, until ``rst_n`` is
-       released, and is then performed
+       released, and is then performed. An access performed before the
+       assertion may still be acknowledged during the reset, with the values
+       from before it
    * - ``rst_reg_n``
      - 8 ``clk_reg`` cycles
      - the register block and its handshake
@@ -1019,7 +1022,8 @@ parameter, so the lane buffer's depth is the default of
 ``STORE_QUEUE_DEPTH`` in ``vlsu_bank``. The top keeps its own copy of the
 depth for the store intake and the sequencer, which must equal that default.
 A mismatch shows in simulation as a lane buffer read beyond its depth or of
-an entry with no word, or as wrong store data. Partition ``n`` is bank
+an entry with no word, or as wrong store data. Each lane buffer entry is read
+at most once after each push. Partition ``n`` is bank
 ``n`` and holds lane ``n`` of the store data and of the reorder buffer. All
 signal pins are on the spine edge, 533 with clock, reset and scan.
 

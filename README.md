@@ -5,10 +5,13 @@ processor. It holds a 64 KB scratchpad in eight banks, takes decoded vector
 memory operations (base, signed stride, register, up to 64 elements of 64
 bits), and moves eight elements a cycle between the scratchpad and the vector
 register file, in a permuted order that is conflict-free for strides that are
-an odd multiple of a power of two from 1 to 32 words. The L2 slice fills and
-drains the scratchpad a 64-byte line at a time. The unit is implemented in
-ASAP7 for 1.0 GHz as a top level (`vlsu`) holding eight copies of a hardened
-bank partition (`vlsu_bank`) and a black-box thermal and droop sensor.
+an odd multiple of a power of two from 1 to 32 words. That holds in regions
+whose BANK_HASH mode serves the power of two (1 to 8 words in mode 0, 8 to 32
+in mode 1), as *Conflict-free classes* in the specification explains. The L2
+slice fills and drains the scratchpad a 64-byte line at a time. The unit is
+implemented in ASAP7 for 1.0 GHz as a top level (`vlsu`) holding eight copies
+of a hardened bank partition (`vlsu_bank`) and a black-box thermal and droop
+sensor.
 
 ![top layout: the eight partitions, the sensor and the top's placed cells, routed (run vlsu_25)](doc/vlsu_layout.png)
 
@@ -45,7 +48,7 @@ every figure below is of the revised design.
 | top die | at most 105,700 um2 (locked) | 286.776 x 310.832 um, 89,139 um2 | vlsu_25 at 1139c7f |
 | wiring budget, demand at each cut | at most about 60% | counted from the netlist and floorplan: vertical centre line 84%, horizontal 73%, south spine 78%, north spine 67%, middle channel 49%; the layout routes (*Wiring budget* in the specification) | `make wiring-budget` on vlsu_21 |
 | top static IR drop | at most 1.5% (share of 2%) | 1.355% on VDD, 1.318% on VSS, at partition supply pins at 260.2 mW (each partition at its own run's 29.6 mW), each bump fed over its 16 um pad, the bump array placed by the sensor | vlsu_25 at 1139c7f |
-| static IR drop at the sensor's supply pins | at most 1% | 0.904% on VDD, 0.846% on VSS | `make sensor-ir` on vlsu_25 |
+| static IR drop at the sensor's supply pins | at most 1% | 0.904% on VDD, 0.846% on VSS, with the chip's bumps placed about the sensor as *Power* in the integration notes requires | `make sensor-ir` on vlsu_25 |
 | flat timing across both levels | setup and hold met in both modes at SS and FF | func at SS: setup +2.1 ps, hold +24.5 ps; func at FF: setup +114.5 ps, hold +10.0 ps; shift met at both corners (hold +24.5 and +10.0 ps) | `make flat-timing FLAT_STAGE=final` on vlsu_25 |
 | clock insertion from `clk`, sensor's 110 ps included | at most 595 ps, skew at most 100 ps | 387.5 ps, skew 56.0 ps at SS, all 30,998 sinks | `make flat-timing FLAT_STAGE=final` on vlsu_25 |
 | SLVT share of cells | at most 28% | partition 4.4%, top 20.8%, unit 11.8% | `make vt-share` on vlsu_bank_13 and vlsu_25 |
