@@ -53,6 +53,10 @@ module vlsu_tb;
   localparam int LATENCY_LIMIT = 29;
   localparam int ISSUE_LIMIT = 8;
   localparam int STORE_QUEUE_DEPTH = 24;
+  localparam int LOAD_TAGS = 8;
+  localparam int ROWS_OWED_LIMIT = 22;
+  localparam int DRAIN_DEPTH = 7;
+  localparam int RETURN_EDGE_DEPTH = 4;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REGISTER_RESET_CYCLES = 8;
   // the kit's flop model updates both synchronizer flops on one edge in this simulator, so only the two
@@ -406,17 +410,32 @@ module vlsu_tb;
   int     same_cycle_line_pairs = 0;
   longint port_elements = 0;
   longint load_rows_received = 0;
+  longint load_rows_held = 0;
   longint returns_received = 0;
   real    store_stream_rate = 0.0;
 
   longint last_acceptance = 0;
 
-  // fairness: line_turn is set by an operation taken without a line and cleared by a line
-  bit line_turn = 0;
+  // arbitration: what waited in the cycle before. Tags and buffer entries are not seen at the ports, so a
+  // wait counts only where the far end surely had room, and a rule is judged only where it holds either way
+  bit operation_since_line = 0;
+  bit operation_since_fill = 0;
   bit unit_started = 0;
+  bit fill_refused = 0;
+  bit fill_refused_started = 0;
+  bit operation_waited = 0;
+  bit operation_may_have_waited = 0;
+  bit load_waited = 0;
   bit line_waited = 0;
-  bit line_refused = 0;
-  bit load_refused = 0;
+  bit rows_were_owed = 0;
+  int load_waits = 0;
+  int line_waits = 0;
+  int fill_turns = 0;
+
+  // lane buffer entries that accepted stores and fills may still hold, oldest first
+  longint held_since [$];
+  int     held_entries [$];
+  int     entries_held = 0;
   int     idle_streak = 0;
   int     busy_streak = 0;
 
@@ -480,6 +499,20 @@ module vlsu_tb;
     return item.id;
   endfunction
 
+  function automatic void hold_entries(int count);
+    held_since.push_back(cycle);
+    held_entries.push_back(count);
+    entries_held += count;
+  endfunction
+
+  // an item's return shows that every store and fill issued before it has freed its entries
+  function automatic void release_entries(longint accepted_before);
+    while (held_since.size() > 0 && held_since[0] < accepted_before) begin
+      entries_held -= held_entries.pop_front();
+      void'(held_since.pop_front());
+    end
+  endfunction
+
   // acceptance into the model, in issue order
   function automatic void accept_operation(operation_t operation, bit early_row_taken);
     bit permuted;
@@ -496,6 +529,7 @@ module vlsu_tb;
     if (operation.store) begin
       store_count++;
       quiet_since = cycle;
+      hold_entries(rows);
       for (int i = 0; i < operation.length; i++) begin
         int place;
         place = location(element_address(operation.base, operation.stride, i), hash_model);
@@ -524,13 +558,9 @@ module vlsu_tb;
       load_timed[operation.id] = operation.length == 64 && slots == 8;
       load_description[operation.id] = $sformatf("base %h stride %h, %s, accepted in cycle %0d", operation.base,
                                                  operation.stride, permuted ? "permuted" : "row order", cycle);
-      // rows held back by rf_ld_ready low are sent ahead of every later load, so such a load stays untimed; a
-      // line taken after an earlier load is ahead of this one in issue order, and its acceptance rule counts it
-      load_clean[operation.id] = 1;
+      // timed while rf_ld_ready stays high from here to the last row and no line is accepted after this cycle
+      load_clean[operation.id] = rf_ld_ready;
       line_after[operation.id] = 0;
-      foreach (open_loads[i])
-        if (!load_clean[open_loads[i]])
-          load_clean[operation.id] = 0;
       open_loads.push_back(operation.id);
       for (int row = 0; row < rows; row++) begin
         load_row_t expected;
@@ -576,6 +606,7 @@ module vlsu_tb;
 
   function automatic void accept_fill(line_t item);
     fill_count++;
+    hold_entries(1);
     accepted_at[item.id] = cycle;
     for (int w = 0; w < 8; w++) begin
       int place;
@@ -671,6 +702,9 @@ module vlsu_tb;
     drain_count = 0;
     row_order_count = 0;
     previous_timed_load_at = -1000;
+    held_since.delete();
+    held_entries.delete();
+    entries_held = 0;
     core_reset_count++;
   endfunction
 
@@ -706,11 +740,16 @@ module vlsu_tb;
       store_rows.delete();
       stores_waiting.delete();
       store_row_valid <= 0;
-      line_turn = 0;
+      operation_since_line = 0;
+      operation_since_fill = 0;
       unit_started = 0;
+      fill_refused = 0;
+      fill_refused_started = 0;
+      operation_waited = 0;
+      operation_may_have_waited = 0;
+      load_waited = 0;
       line_waited = 0;
-      line_refused = 0;
-      load_refused = 0;
+      rows_were_owed = 0;
       previous_load_valid = 0;
       previous_return_valid = 0;
       quiet_since = cycle;
@@ -746,23 +785,56 @@ module vlsu_tb;
       if (fill_taken && drain_taken && current_fill.line == current_drain.line)
         same_cycle_line_pairs++;
 
-      // fairness between operations and lines
-      if (operation_taken && line_turn && line_waited)
-        fail("an operation was accepted before the line that waited since the previous operation");
-      if ((fill_taken || drain_taken) && !operation_taken && load_refused && line_refused && !line_turn)
-        fail($sformatf("%s accepted while a load waited, with no operation accepted since the last line",
+      // arbitration between operations and lines
+      if (operation_taken && fill_taken)
+        fail("an operation and a fill line accepted in the same cycle");
+      if (fill_taken && !fill_refused)
+        fail("fill line taken in the first cycle in which it was presented");
+      if (fill_taken && operation_waited && !operation_since_fill)
+        fail("fill line taken in the cycle after an operation waited, with no operation accepted since the last fill line");
+      if (operation_taken && rf_op_store && fill_refused_started && (operation_since_fill || !operation_may_have_waited))
+        fail("store accepted in a cycle in which the fill line refused in the cycle before may be taken");
+      if ((fill_taken || drain_taken) && load_waited && !operation_since_line)
+        fail($sformatf("%s line accepted in the cycle after a load waited, with no operation accepted since the last DMA line",
                        fill_taken ? "fill" : "drain"));
-      if (operation_taken) begin
-        line_turn = !(fill_taken || drain_taken);
-        line_waited = 0;
-      end else if (fill_taken || drain_taken)
-        line_turn = 0;
-      // a refusal counts as waiting only once a ready has risen after the reset
+      if (operation_taken && operation_since_line && line_waited)
+        fail($sformatf("%s accepted in the cycle after a DMA line waited, with no DMA line accepted since the last operation",
+                       rf_op_store ? "store" : "load"));
+      load_waits += load_waited;
+      line_waits += line_waited;
+      fill_turns += fill_refused_started && (operation_since_fill || !operation_may_have_waited);
+      if (operation_taken)
+        operation_since_fill = 1;
+      if (fill_taken)
+        operation_since_fill = 0;
+      if (fill_taken || drain_taken)
+        operation_since_line = 0;
+      else if (operation_taken)
+        operation_since_line = 1;
+
+      // waits of this cycle, from the counts at the end of the cycle before; a refusal counts only once a
+      // ready has risen after the reset
       if (rf_op_ready || rf_st_ready || dma_fill_ready || dma_drain_ready)
         unit_started = 1;
-      line_refused = unit_started && ((dma_fill_valid && !fill_taken) || (dma_drain_valid && !drain_taken));
-      load_refused = unit_started && rf_op_valid && !rf_op_store && !operation_taken;
-      line_waited = line_waited || line_refused;
+      begin
+        bit load_refused;
+        bit drain_refused;
+        bit store_waits;
+        bit no_rows_owed;
+        load_refused = unit_started && rf_op_valid && !rf_op_store && !operation_taken;
+        drain_refused = unit_started && dma_drain_valid && !drain_taken;
+        store_waits = unit_started && rf_op_valid && rf_op_store && !operation_taken;
+        fill_refused = dma_fill_valid && !fill_taken;
+        fill_refused_started = unit_started && fill_refused;
+        no_rows_owed = stores_waiting.size() == 0 && !rows_were_owed && !(operation_taken && rf_op_store);
+        rows_were_owed = stores_waiting.size() > 0;
+        load_waited = load_refused && expected_rows.size() <= ROWS_OWED_LIMIT && open_loads.size() < LOAD_TAGS
+                      && no_rows_owed;
+        operation_waited = store_waits || load_waited;
+        operation_may_have_waited = store_waits || (load_refused && expected_rows.size() <= ROWS_OWED_LIMIT);
+        line_waited = (fill_refused_started && no_rows_owed && entries_held < STORE_QUEUE_DEPTH)
+                      || (drain_refused && expected_returns.size() < DRAIN_DEPTH);
+      end
 
       if (fill_taken || drain_taken || !rf_ld_ready) begin
         foreach (open_loads[i]) begin
@@ -824,6 +896,8 @@ module vlsu_tb;
                  || rf_ld_vreg !== previous_load_vreg || rf_ld_row !== previous_load_row)
           fail("rf_ld payload changed while waiting for rf_ld_ready");
       end
+      if (rf_ld_valid && !rf_ld_ready)
+        load_rows_held++;
       if (rf_ld_valid) begin
         if (expected_rows.size() == 0)
           fail($sformatf("unexpected load row (vreg %0d row %0d mask %b)", rf_ld_vreg, rf_ld_row, rf_ld_mask));
@@ -832,6 +906,7 @@ module vlsu_tb;
           port_elements += $countones(rf_ld_mask);
           load_rows_received++;
           expected = expected_rows.pop_front();
+          release_entries(accepted_at[expected.load]);
           if (expected.row == 0)
             first_load_row_at[expected.load] = cycle;
           check_load_row(expected);
@@ -858,6 +933,7 @@ module vlsu_tb;
           fail("unexpected drain return");
         else if (dma_return_ready) begin
           returns_received++;
+          release_entries(accepted_at[expected_returns[0].drain] + 1);
           check_return(expected_returns.pop_front());
         end
       end
@@ -873,6 +949,8 @@ module vlsu_tb;
     if (unit_idle()) begin
       idle_streak++;
       busy_streak = 0;
+      if (idle_streak == 100)
+        release_entries(cycle);
     end else begin
       idle_streak = 0;
       busy_streak++;
@@ -979,8 +1057,25 @@ module vlsu_tb;
   logic        previous_ack = 0;
   logic        previous_req = 0;
   logic [31:0] previous_rdata = 0;
+  bit          request_was_low = 1;
+  bit          access_open = 0;
 
+  // an access starts only once reg_req has been low since the last one, and is acknowledged once
   always @(posedge clk_reg) begin
+    if (reg_ack && !previous_ack && rst_reg_n) begin
+      if (!access_open && !core_reset_in_access)
+        fail("reg_ack rose with no access started since the last acknowledge or rst_reg_n");
+      access_open = 0;
+    end
+    if (!reg_req)
+      request_was_low = 1;
+    if (!rst_reg_n)
+      access_open = 0;
+    else if (reg_req && request_was_low) begin
+      access_open = 1;
+      request_was_low = 0;
+    end
+
     if (!rst_reg_n) begin
       // the unit's own reg_ack, as for the core readies
       if ($realtime != register_reset_at && dut_reg_ack)
@@ -1247,19 +1342,21 @@ module vlsu_tb;
     core_release_edges = 0;
   endtask
 
-  task automatic register_reset_assert();
+  task automatic register_reset_assert(bit drop_request = 1);
     register_reset_at = $realtime;
     rst_reg_n = 0;
-    register_aborted = 1;
-    reg_req = 0;
+    if (drop_request) begin
+      register_aborted = 1;
+      reg_req = 0;
+    end
     #0.01;
     if (dut_reg_ack)
       fail("reg_ack still high in the cycle in which rst_reg_n is asserted");
     capture_register_outputs();
   endtask
 
-  task automatic register_reset(int cycles);
-    register_reset_assert();
+  task automatic register_reset(int cycles, bit drop_request = 1);
+    register_reset_assert(drop_request);
     #(real'(cycles) * register_period_ns - 0.01);
     rst_reg_n = 1;
     register_release_edges = 0;
@@ -2279,8 +2376,58 @@ module vlsu_tb;
         fail($sformatf("back-to-back fills taken %0d cycles apart, not 2", accepted_at[ids[i]] - accepted_at[ids[i-1]]));
   endtask
 
+  // permuted stores back to back, each with its rows from the cycle after its acceptance, and drain lines back
+  // to back. A fill line presented among them waits for the rows owed to the stores ahead, at most 64 with the
+  // issue queue full, which enter behind at most eight items of eight slots and their drains in about 80
+  // cycles. No store is taken while it waits
+  task automatic case_fill_among_stores_and_drains();
+    int limit;
+    int stores [$];
+    int fill;
+    int waited;
+    int passed;
+    longint stores_before;
+    longint drains_before;
+    limit = 200;
+    early_row_enable = 0;
+    wait_idle();
+    for (int i = 0; i < 200; i++) begin
+      stores.push_back(push_operation(1, 13'(random32()), class_stride(random_below(4)), 64));
+      void'(push_drain(10'(random32())));
+    end
+    wait_accepted(stores[20]);
+    fill = push_fill(10'(random32()));
+    wait (fill_presented_at.exists(fill));
+    stores_before = store_count;
+    drains_before = drain_count;
+    waited = 0;
+    while (!accepted_at.exists(fill) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!accepted_at.exists(fill))
+      fail($sformatf("fill line not taken in %0d cycles among back-to-back stores and drain lines, while %0d stores and %0d drain lines were accepted",
+                     limit, store_count - stores_before, drain_count - drains_before));
+    else begin
+      passed = 0;
+      foreach (stores[i])
+        if (accepted_at.exists(stores[i]) && accepted_at[stores[i]] > fill_presented_at[fill]
+            && accepted_at[stores[i]] < accepted_at[fill])
+          passed++;
+      $display("fill line among stores and drain lines taken %0d cycles after it was presented", accepted_at[fill] -
+               fill_presented_at[fill]);
+      if (passed > 0)
+        fail($sformatf("%0d stores accepted while a fill line waited for the rows of earlier stores", passed));
+    end
+    operation_queue.delete();
+    drain_queue.delete();
+    finish_case("fill among back-to-back stores and drains");
+    early_row_enable = 1;
+  endtask
+
   task automatic test_dma();
     case_fill_acceptance();
+    case_fill_among_stores_and_drains();
     case_drain_behind_store();
     case_drain_behind_repeated_store();
     case_fill_behind_waiting_store();
@@ -2626,6 +2773,180 @@ module vlsu_tb;
     check_registers();
   endtask
 
+  // permuted 64-element loads, one every 8 cycles while load_stream_on is set
+  bit load_stream_on = 0;
+
+  task automatic keep_loads_coming();
+    while (load_stream_on) begin
+      if (operation_queue.size() < 2)
+        void'(push_operation(0, 13'(random32()), class_stride(random_below(4)), 64));
+      @(posedge clk);
+    end
+  endtask
+
+  // one write driven on the pins while the master is idle; edges counts the clk_reg edges from the rise of
+  // reg_req to the first one that sees reg_ack high
+  task automatic timed_write(input logic [11:0] address, input logic [31:0] data, output int edges);
+    wait (!register_busy);
+    @(posedge clk_reg);
+    reg_write <= 1;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1;
+    edges = 0;
+    do begin
+      @(posedge clk_reg);
+      edges++;
+    end while (!reg_ack && edges < 200);
+    reg_req <= 0;
+    while (reg_ack)
+      @(posedge clk_reg);
+  endtask
+
+  // a master outside the register reset holds reg_req high through rst_reg_n in a LOAD_COUNT write, with the
+  // reset asserted after the clear, before or after reg_ack rose. The write is performed once, is not
+  // acknowledged after the release, and nothing starts until reg_req has been low
+  task automatic case_request_held_across_register_reset();
+    int edges;
+    if (hash_model != 0)
+      set_hash(8'h00);
+    timed_write(SENSOR_TRIM, {30'd0, trim_model}, edges);
+    $display("register write acknowledged at clk_reg edge %0d after reg_req rose", edges);
+    if (edges < 4 || edges >= 200)
+      fail($sformatf("register write acknowledged at clk_reg edge %0d, too early or late to place a reset inside it", edges));
+
+    for (int acknowledged = 0; acknowledged < 2 && edges >= 4 && edges < 200; acknowledged++) begin
+      string       when;
+      logic [31:0] before_request;
+      logic [31:0] before_reset;
+      logic [31:0] value;
+      int          late_acks;
+      when = "before reg_ack rose";
+      if (acknowledged)
+        when = "after reg_ack rose";
+      load_stream_on = 1;
+      fork
+        keep_loads_coming();
+      join_none
+      wait_cycles(100);
+
+      // the write, and the reset inside it
+      @(posedge clk_reg);
+      before_request = load_count;
+      reg_write <= 1;
+      reg_addr <= LOAD_COUNT;
+      reg_wdata <= random32();
+      reg_req <= 1;
+      if (acknowledged) begin
+        int waited;
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+        end while (!reg_ack && waited < 200);
+        @(posedge clk_reg);
+      end else begin
+        // one cycle before reg_ack would rise, when the clk side has already performed the write
+        repeat (edges - 2)
+          @(posedge clk_reg);
+      end
+      #(register_period_ns * 0.3);
+      if (reg_ack !== 1'(acknowledged))
+        fail($sformatf("bench fault: reg_ack %b when rst_reg_n is asserted %s", reg_ack, when));
+      register_reset_assert(0);
+      before_reset = load_count;
+      #(real'(REGISTER_RESET_CYCLES) * register_period_ns - 0.01);
+      rst_reg_n = 1;
+      register_release_edges = 0;
+
+      // reg_req stays high a while after the release, then falls
+      late_acks = 0;
+      for (int edge_count = 1; edge_count <= 2 * (edges + 3); edge_count++) begin
+        @(posedge clk_reg);
+        if (edge_count == edges + 3)
+          reg_req <= 0;
+        if (reg_ack) begin
+          string request;
+          request = "still high from before the reset";
+          if (edge_count > edges + 3)
+            request = "low again";
+          late_acks++;
+          if (late_acks == 1)
+            fail($sformatf("LOAD_COUNT write held through rst_reg_n %s: reg_ack high %0d clk_reg cycles after the release, reg_req %s",
+                           when, edge_count, request));
+        end
+      end
+
+      // count with the loads stopped
+      load_stream_on = 0;
+      wait_no_valid();
+      wait_cycles(4);
+      register_read(LOAD_COUNT, value);
+      $display("LOAD_COUNT write held through rst_reg_n %s: reads %0d, %0d to %0d loads accepted after the clear, %0d since the last count before it",
+               when, value, load_count - before_reset - 1, load_count - before_request, load_count);
+      if (!(value >= load_count - before_reset - 1 && value <= load_count - before_request)
+          && !(!acknowledged && value == load_count))
+        fail($sformatf("LOAD_COUNT reads %0d after a write held through rst_reg_n %s, expected the %0d to %0d loads accepted after the clear",
+                       value, when, load_count - before_reset - 1, load_count - before_request));
+      load_count = value;
+    end
+
+    // a request raised in the first clk_reg cycle after the release, or in any cycle of the reset, starts and
+    // completes
+    for (int raised = -1; raised < REGISTER_RESET_CYCLES; raised++) begin
+      logic [31:0] data;
+      bit          completed;
+      string       when;
+      for (int i = 0; i < 3; i++)
+        void'(push_operation(0, 13'(random32()), 13'd1, 8));
+      wait_idle();
+      fork
+        register_reset(REGISTER_RESET_CYCLES);
+      join_none
+      wait (!rst_reg_n);
+      if (raised >= 0) begin
+        int waited;
+        when = $sformatf("in clk_reg cycle %0d of rst_reg_n", raised);
+        repeat (raised + 1)
+          @(posedge clk_reg);
+        reg_write <= 1;
+        reg_addr <= LOAD_COUNT;
+        reg_wdata <= random32();
+        reg_req <= 1;
+        wait (rst_reg_n);
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+        end while (!reg_ack && waited < 200);
+        completed = reg_ack;
+        reg_req <= 0;
+        while (reg_ack)
+          @(posedge clk_reg);
+      end else begin
+        when = "in the first clk_reg cycle after the rst_reg_n release";
+        fork
+          register_access(1, LOAD_COUNT, random32(), data, completed);
+        join_none
+        wait (rst_reg_n);
+        @(posedge clk_reg);
+        #(register_period_ns * 0.1);
+        if (!reg_req)
+          fail("bench fault: reg_req not raised in the first clk_reg cycle after the release");
+        wait_register_result(data, completed);
+      end
+      if (!completed) begin
+        register_read(LOAD_COUNT, data);
+        fail($sformatf("LOAD_COUNT write raised %s was not acknowledged in 200 clk_reg cycles after the release, and LOAD_COUNT then reads %0d of %0d",
+                       when, data, load_count));
+        load_count = data;
+      end else begin
+        load_count = 0;
+        expect_register(LOAD_COUNT, 32'hffff_ffff, 0);
+      end
+    end
+  endtask
+
   task automatic test_reset_register();
     // rst_reg_n in every cycle of a BANK_HASH write of all ones
     for (int offset = 0; offset < 90; offset += 3) begin
@@ -2693,6 +3014,8 @@ module vlsu_tb;
       wait_idle();
       check_registers();
     end
+
+    case_request_held_across_register_reset();
     check_registers();
   endtask
 
@@ -2805,8 +3128,184 @@ module vlsu_tb;
     end
   endtask
 
+  // back-to-back permuted loads from an idle unit with rf_ld_ready low for a few cycles in mid-stream. Loads
+  // accepted after the stall are timed by the common rule, every held row delays the stream by one cycle, and
+  // the stream returns to one load every 8 cycles
+  task automatic case_load_stream_with_stall();
+    int lows [4] = '{1, 2, 3, 40};
+    if (hash_model != 0)
+      set_hash(8'h00);
+    foreach (lows[round]) begin
+      int     ids [$];
+      longint held_before;
+      longint held;
+      int     timed;
+      int     longest;
+      wait_idle();
+      for (int i = 0; i < 40; i++)
+        ids.push_back(push_operation(0, 13'(random32()), class_stride(0), 64));
+      wait_accepted(ids[16]);
+      @(posedge clk);
+      #(period_ns * 0.25);
+      held_before = load_rows_held;
+      load_ready_low = 1;
+      repeat (lows[round])
+        @(posedge clk);
+      #(period_ns * 0.25);
+      load_ready_low = 0;
+      finish_case("load stream with rf_ld_ready low in mid-stream");
+      held = load_rows_held - held_before;
+      if (!finished_at.exists(ids[39]))
+        continue;
+
+      if (accepted_at[ids[1]] - accepted_at[ids[0]] != 7)
+        fail($sformatf("permuted loads from an idle unit: the first two accepted %0d cycles apart, not 7",
+                       accepted_at[ids[1]] - accepted_at[ids[0]]));
+      for (int i = 2; i <= 16; i++)
+        if (accepted_at[ids[i]] - accepted_at[ids[i-1]] != 8)
+          fail($sformatf("permuted loads from an idle unit: loads %0d and %0d accepted %0d cycles apart, not 8", i - 1,
+                         i, accepted_at[ids[i]] - accepted_at[ids[i-1]]));
+
+      timed = 0;
+      longest = 0;
+      for (int i = 17; i < 40; i++)
+        if (load_clean[ids[i]] && !line_after[ids[i]]) begin
+          timed++;
+          if (finished_at[ids[i]] - accepted_at[ids[i]] > longest)
+            longest = int'(finished_at[ids[i]] - accepted_at[ids[i]]);
+        end
+      $display("load stream with rf_ld_ready low for %0d cycles: %0d rows held, %0d later loads timed, longest %0d cycles, 40 loads accepted over %0d cycles",
+               lows[round], held, timed, longest, accepted_at[ids[39]] - accepted_at[ids[0]]);
+      if (timed < 15)
+        fail($sformatf("load stream with rf_ld_ready low for %0d cycles: only %0d later loads were timed", lows[round], timed));
+      if (lows[round] <= 3 && accepted_at[ids[39]] - accepted_at[ids[0]] != 7 + 8 * 38 + held)
+        fail($sformatf("load stream with rf_ld_ready low for %0d cycles: 40 loads accepted over %0d cycles, expected %0d with %0d rows held back",
+                       lows[round], accepted_at[ids[39]] - accepted_at[ids[0]], 7 + 8 * 38 + held, held));
+      for (int i = 32; i < 40; i++)
+        if (accepted_at[ids[i]] - accepted_at[ids[i-1]] != 8)
+          fail($sformatf("load stream with rf_ld_ready low for %0d cycles: loads %0d and %0d accepted %0d cycles apart, not 8",
+                         lows[round], i - 1, i, accepted_at[ids[i]] - accepted_at[ids[i-1]]));
+    end
+  endtask
+
+  // with rf_ld_ready held low from an idle unit, three 64-element loads are accepted, or fifteen of one row
+  task automatic case_loads_while_held_low();
+    for (int round = 0; round < 2; round++) begin
+      int    ids [$];
+      int    accepted;
+      int    expected;
+      string kind;
+      kind = "64 elements";
+      expected = 3;
+      if (round == 1) begin
+        kind = "one row";
+        expected = 15;
+      end
+      wait_idle();
+      load_ready_low = 1;
+      wait_cycles(4);
+      for (int i = 0; i < 24; i++)
+        if (round == 0)
+          ids.push_back(push_operation(0, 13'(random32()), class_stride(random_below(4)), 64));
+        else
+          ids.push_back(push_operation(0, 13'(random32()), 13'(random32()), 1 + random_below(8)));
+      wait_cycles(300);
+      accepted = 0;
+      foreach (ids[i])
+        if (accepted_at.exists(ids[i]))
+          accepted++;
+      $display("loads of %s accepted while rf_ld_ready is held low: %0d", kind, accepted);
+      if (accepted != expected)
+        fail($sformatf("%0d loads of %s accepted while rf_ld_ready is held low, expected %0d", accepted, kind, expected));
+      load_ready_low = 0;
+      finish_case("loads accepted while rf_ld_ready is held low");
+    end
+  endtask
+
+  function automatic int count_accepted(int ids [$]);
+    int count;
+    count = 0;
+    foreach (ids[i])
+      if (accepted_at.exists(ids[i]))
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_all_accepted(int ids [$], int limit, output int waited);
+    waited = 0;
+    while (count_accepted(ids) < ids.size() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // rf_ld_ready held low, so loads wait on rf_op for room for their rows, while fill and drain lines are
+  // presented. Twenty fills at one every other cycle, with the drains beside them, take about 40 cycles
+  task automatic case_lines_behind_held_loads();
+    int limit;
+    int fills [$];
+    int drains [$];
+    int waited;
+    limit = 200;
+    wait_idle();
+    load_ready_low = 1;
+    wait_cycles(4);
+    for (int i = 0; i < 12; i++)
+      void'(push_operation(0, 13'(random32()), class_stride(random_below(4)), 64));
+    wait_cycles(100);
+    for (int i = 0; i < 20; i++) begin
+      fills.push_back(push_fill(10'(random32())));
+      drains.push_back(push_drain(10'(random32())));
+    end
+    wait_all_accepted({fills, drains}, limit, waited);
+    $display("lines behind loads held by rf_ld_ready: %0d fills and %0d drains accepted in %0d cycles",
+             count_accepted(fills), count_accepted(drains), waited);
+    if (count_accepted(fills) < 20 || count_accepted(drains) < 20)
+      fail($sformatf("with rf_ld_ready low and loads refused for want of room, %0d of 20 fill lines and %0d of 20 drain lines accepted in %0d cycles",
+                     count_accepted(fills), count_accepted(drains), limit));
+    load_ready_low = 0;
+    finish_case("lines behind loads held by rf_ld_ready");
+  endtask
+
+  // dma_return_ready held low until the drain word buffers and the east edge queue are full and a drain line
+  // waits for room, then loads and stores presented in turn. In the L,S mix a store starts every 16 cycles,
+  // so the forty operations issue in about 320 cycles
+  task automatic case_operations_behind_held_drains();
+    int limit;
+    int drains [$];
+    int operations [$];
+    int waited;
+    limit = 640;
+    wait_idle();
+    return_ready_low = 1;
+    wait_cycles(4);
+    for (int i = 0; i < 16; i++)
+      drains.push_back(push_drain(10'(random32())));
+    wait_cycles(100);
+    $display("drain lines accepted with dma_return_ready held low: %0d", count_accepted(drains));
+    if (count_accepted(drains) != DRAIN_DEPTH + RETURN_EDGE_DEPTH)
+      fail($sformatf("%0d of 16 drain lines accepted with dma_return_ready held low, expected %0d for the drain word buffers and the east edge queue",
+                     count_accepted(drains), DRAIN_DEPTH + RETURN_EDGE_DEPTH));
+    for (int i = 0; i < 20; i++) begin
+      operations.push_back(push_operation(0, 13'(random32()), class_stride(random_below(4)), 64));
+      operations.push_back(push_operation(1, 13'(random32()), class_stride(random_below(4)), 64));
+    end
+    wait_all_accepted(operations, limit, waited);
+    $display("operations behind drains held by dma_return_ready: %0d accepted in %0d cycles", count_accepted(operations),
+             waited);
+    if (count_accepted(operations) < 40)
+      fail($sformatf("with dma_return_ready low and a drain line refused for want of room, %0d of 40 operations accepted in %0d cycles",
+                     count_accepted(operations), limit));
+    return_ready_low = 0;
+    finish_case("operations behind drains held by dma_return_ready");
+  endtask
+
   task automatic test_backpressure();
     fill_everything();
+    case_load_stream_with_stall();
+    case_loads_while_held_low();
+    case_lines_behind_held_loads();
+    case_operations_behind_held_drains();
     case_full_rate_streams();
     case_ready_patterns();
     case_backlog_release();
@@ -2907,6 +3406,8 @@ module vlsu_tb;
     wait_idle();
     $display("%0d cycles, %0d timed loads, longest %0d cycles, %0d load pairs timed, %0d notes",
              cycle, timed_loads, max_latency, spacing_pairs, notes);
+    $display("arbitration judged after %0d load waits, %0d line waits and %0d fill turns", load_waits, line_waits,
+             fill_turns);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
