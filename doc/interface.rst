@@ -208,10 +208,11 @@ write that waits for the unit to empty does not hold ``rf_st_ready`` low.
 
 ``rf_op_ready``, ``dma_fill_ready`` and ``dma_drain_ready`` are low while more
 than six accepted operations and lines wait for an engine, counting the lines
-accepted in the cycle before. A load also needs a free tag, of eight, and the
-acceptance rule of the *Wezen-VLSU specification* (*Load latency and
-acceptance*), which takes a load only when its first slot can leave the
-sequencer by cycle 4.
+accepted in the cycle before. A load also needs a free tag, of eight, room
+for its rows (at most 22 rows of accepted loads not yet transferred on
+``rf_ld`` at the end of the cycle before) and the acceptance rule of the
+*Wezen-VLSU specification* (*Load latency and acceptance*), which takes a load
+only when its first slot can leave the sequencer by cycle 4.
 
 A load returns ``ceil(length / 8)`` transfers on ``rf_ld``, rows in order,
 loads in the order of their operations. ``rf_ld_mask`` has bit ``l`` set where
@@ -219,7 +220,10 @@ loads in the order of their operations. ``rf_ld_mask`` has bit ``l`` set where
 
 ``rf_ld_ready`` and ``dma_return_ready`` may each be held low for any time.
 The unit then holds its rows and lines, stops accepting loads or drain lines
-once it has no room for their data, and loses nothing.
+once it has no room for their data, and loses nothing. With ``rf_ld_ready``
+held low from an empty unit, three 64-element loads are accepted, or up to
+fifteen loads of one row each. A load or drain line refused for want of room
+holds no other request.
 
 ``dma_fill_ready`` is low while an accepted store still owes rows, while the
 unit has no room for the line's words, and in the first cycle in which a line
@@ -239,7 +243,8 @@ An access starts when ``reg_req`` rises. ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` must be stable while ``reg_req`` is high. ``reg_ack`` rises when
 the access is done and, for a read, ``reg_rdata`` is valid. The master then
 drops ``reg_req``, and ``reg_ack`` falls. A new access starts only after
-``reg_ack`` has fallen. Unmapped addresses read 0 and ignore writes, and are
+``reg_ack`` has fallen, and only once ``reg_req`` has been low since the last
+access started, across ``rst_reg_n`` too. Unmapped addresses read 0 and ignore writes, and are
 acknowledged.
 
 .. list-table::
@@ -344,7 +349,12 @@ Requests that meet
        assertion may still be acknowledged during the reset, with the values
        from before it
    * - ``rst_reg_n`` asserted during an access
-     - the access is performed once or not at all; registers keep their values
+     - the access is performed once or not at all, and registers keep their
+       values; ``reg_ack`` falls with the reset and the access is not
+       acknowledged after it; ``reg_req`` must fall before the next access
+       starts. A request raised in the first two ``clk_reg`` cycles of the
+       reset counts as an access during it; one raised later starts once the
+       reset is over
    * - ``rst_n`` asserted with items in flight
      - every item in flight is lost and may be partly performed; a load row
        or return line can still be transferred early in the reset

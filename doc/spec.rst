@@ -359,18 +359,20 @@ Load latency and acceptance
 ===========================
 
 Cycle 0 is the cycle in which ``rf_op_valid`` and ``rf_op_ready`` are both
-high. For a permuted 64-element load with ``rf_ld_ready`` held high and no DMA
-line accepted after the load's acceptance, the last register row is
-transferred on ``rf_ld`` no later than cycle 29. The sequencer holds
-``rf_op_ready`` low while a load is presented until it can guarantee that the
-load's first slot is in the slot register no later than cycle 4. Earlier
-operations therefore delay the acceptance of a load, never its latency.
+high. For a permuted 64-element load with ``rf_ld_ready`` held high from the
+load's acceptance to its last row and no DMA line accepted after the load's
+acceptance, the last register row is transferred on ``rf_ld`` no later than
+cycle 29. The sequencer holds ``rf_op_ready`` low while a load is presented
+until it can guarantee that the load's first slot is in the slot register no
+later than cycle 4 and that the rows of earlier loads leave ``rf_ld`` in time.
+Earlier operations, and rows held back by ``rf_ld_ready`` low before the
+acceptance, therefore delay the acceptance of a load, never its latency.
 
 A load accepted in cycle 0 can make its first decision in cycle 2 and must
 make it by cycle 3. In every cycle the sequencer decides whether a load may
 be accepted in the next one and holds the answer in a register, and
-``rf_op_ready`` for a load is that register with a free tag and room in the
-issue queue. The answer is taken from the engines and the issue queue as they
+``rf_op_ready`` for a load is that register with a free tag, room for its
+rows on ``rf_ld`` and room in the issue queue. The answer is taken from the engines and the issue queue as they
 stand after the cycle's decisions. It is no when an operation or a fill line
 is accepted in the cycle, when an operation or a fill line is still queued,
 or when an engine holds an item whose number of decisions left is not known.
@@ -404,6 +406,16 @@ apart for every later pair, and other row-order loads may be accepted later. A
 load presented behind a permuted store whose rows are in is accepted in the
 cycle of the store's last decision, and its first slot follows the store's
 last slot directly.
+
+A load also needs room for its rows on ``rf_ld``. Each accepted load owes
+``ceil(length / 8)`` rows until they are transferred, and a load is accepted
+in a cycle only when at most 22 rows are owed at the end of the cycle before,
+a count held in a register. A load whose first slot is in the slot register in
+cycle 4 sends its rows in cycles 22 to 29, so the rows ahead of it must leave
+in cycles 0 to 21. In a stream of 64-element loads 8 cycles apart with
+``rf_ld_ready`` high, exactly 22 rows are owed at that point, so the bound
+never slows the stream. Each row held back by ``rf_ld_ready`` low instead
+delays the next load's acceptance by one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -714,22 +726,35 @@ can therefore be low for any time without loss.
 A drain line may be accepted in the same cycle as an operation or a fill
 line and is issued after it. An operation and a fill line are never accepted
 in the same cycle, because a store's rows must enter the lane buffers ahead of
-a later fill's words. The arbitration looks at the requests that were
-refused in the cycle before:
+a later fill's words.
 
-* A fill line is taken only in a cycle after one in which it was presented
-  and refused, and then only when no operation was refused in that cycle or
-  an operation has been accepted since the last DMA line. Operations are
-  refused in a cycle in which a fill line may be taken. A fill line is
-  therefore never taken in the first cycle in which it is presented, and
-  fills are taken at most every other cycle.
-* DMA lines are refused in a cycle after one in which a load was refused,
-  unless an operation has been accepted since the last DMA line.
+The arbitration looks at the requests that waited in the cycle before. A
+request waits in a cycle in which it is presented and refused although the
+far end leaves room for it. A store always waits when refused. A load waits
+only when a tag is free, it has room for its rows on ``rf_ld`` and no accepted
+store owes rows, a fill line only when no accepted store owes rows and a lane
+buffer entry is free, and a drain line only when the drain word buffers have
+room. A load or drain line refused otherwise waits on ``rf_ld_ready``,
+``rf_st`` or ``dma_return_ready`` and does not hold the other side. The rules
+are:
+
+* A fill line may be taken only in a cycle after one in which it was
+  presented and refused, and then only when no operation waited in that cycle
+  or an operation has been accepted since the last fill line. In such a cycle
+  stores are refused, and a load is refused if the fill line is taken. A
+  fill line is therefore never taken in the first cycle in which it is
+  presented, and fills are taken at most every other cycle.
+* DMA lines are refused in a cycle after one in which a load waited, unless
+  an operation has been accepted since the last DMA line.
 * From the acceptance of an operation until a DMA line is accepted,
-  operations are refused in a cycle after one in which a DMA line was
-  refused.
+  operations are refused in a cycle after one in which a DMA line waited.
 
-Neither side can starve the other.
+An operation and a DMA line accepted in the same cycle leave the line as the
+later one, so no operation has then been accepted since the last DMA line.
+Drain lines do not end a fill line's turn. Every request that the unit has
+room for is therefore taken within a bound, whatever the other side and the
+far ends do, so neither side can starve the other. A store presented while a
+fill line waits for the rows of earlier stores is taken after the fill line.
 
 .. list-table::
    :header-rows: 1
@@ -842,8 +867,12 @@ holds 8 tags. A 64-element load holds its tag from acceptance until the
 reorder read of its last row is requested, no later than cycle 24 with
 ``rf_ld_ready`` high, and full-length loads are issued at
 one every 8 slots, so four tags keep loads at the peak rate with
-``rf_ld_ready`` high. The other four tags let issue continue while
-``rf_ld_ready`` is low for a while, or while short loads are in flight.
+``rf_ld_ready`` high. The other four serve short loads. While ``rf_ld_ready``
+is held low, loads are accepted until more than 22 rows are owed on
+``rf_ld`` (*Load latency and acceptance*) or no tag is free. Into an empty
+unit that is three 64-element loads, or fifteen loads of one row each, since
+the rows of seven loads leave the reorder RAM for the west slices and the west
+edge queue and free their tags.
 
 West slice
 ----------
@@ -912,7 +941,16 @@ are held stable from the request until the acknowledge returns. The ``clk``
 side performs an access when it sees the request high and its acknowledge
 low, and drops its acknowledge when it sees the request low. A repeated access
 (after a reset of the ``clk`` domain in mid-handshake) is harmless, because
-every register access is idempotent.
+every register access is idempotent. The register block starts an access
+only once it has seen ``reg_req`` low since the last one started. The flop
+that records this has no reset. It is set in every ``clk_reg`` cycle in which
+``reg_req`` is low, during ``rst_reg_n`` too, and cleared only when an access
+starts. A request still high when the reset is released, from an access that
+the reset cut, is therefore not taken for a new one. The block's logic is
+reset only from the third ``clk_reg`` edge after ``rst_reg_n`` is asserted
+(*Resets*), so a request seen at either of the first two edges can still
+start an access, which the reset then cuts. A request raised later, during
+the reset or after its release, starts once the block leaves reset.
 
 Sensor interface
 ----------------
@@ -964,8 +1002,8 @@ early, because its store must be accepted first.
    * - ``rst_reg_n``
      - 8 ``clk_reg`` cycles
      - the register block and its handshake
-     - an access in flight is either performed once or not at all; every
-       register keeps its value
+     - an access in flight is either performed once or not at all and is
+       not acknowledged after the reset; every register keeps its value
    * - both
      - 8 ``clk_reg`` cycles for each, counted from the later assertion
      - everything above

@@ -118,10 +118,14 @@ module vlsu (
   logic [7:0]  bank_hash;
   logic        hash_hold;
   logic        fill_room;
+  logic        rows_owed_any;
   logic        drain_room;
   logic [4:0]  entry_next;
   logic        row_ready;
   logic        tag_release;
+  logic        row_sent;
+
+  assign row_sent = rf_ld_valid & rf_ld_ready;
 
   vlsu_sequencer #(
     .STORE_QUEUE_DEPTH (STORE_QUEUE_DEPTH)
@@ -144,10 +148,12 @@ module vlsu (
     .bank_hash        (bank_hash),
     .hash_hold        (hash_hold),
     .fill_room        (fill_room),
+    .rows_owed_any    (rows_owed_any),
     .drain_room       (drain_room),
     .entry_next       (entry_next),
     .row_ready        (row_ready),
     .tag_release      (tag_release),
+    .row_sent         (row_sent),
     .load_accept      (load_accept),
     .store_accept     (store_accept),
     .fill_accept      (fill_accept),
@@ -201,6 +207,7 @@ module vlsu (
     .st_push_data     (st_push_data),
     .entry_next       (entry_next),
     .fill_room        (fill_room),
+    .rows_owed_any    (rows_owed_any),
     .row_ready        (row_ready),
     .idle             (intake_idle)
   );

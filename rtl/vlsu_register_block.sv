@@ -27,6 +27,8 @@ module vlsu_register_block (
   state_t state;
   logic   acknowledge_sync;
   logic   acknowledge;
+  logic   request_low;
+  logic   start;
 
   vlsu_sync u_acknowledge_sync (
     .clk      (clk_reg),
@@ -35,9 +37,22 @@ module vlsu_register_block (
     .data_out (acknowledge_sync)
   );
 
+  // A request still high when rst_reg_n is released belongs to an access
+  // already started, so an access starts only once reg_req has been seen low
+  // since the last one. The flop has no reset and follows reg_req through it.
+  assign start = state == IDLE && reg_req && request_low && !acknowledge_sync;
+
+  always_ff @(posedge clk_reg) begin
+    if (!reg_req) begin
+      request_low <= 1'b1;
+    end else if (start && rst_n) begin
+      request_low <= 1'b0;
+    end
+  end
+
   // the request fields stay stable until the acknowledge returns
   always_ff @(posedge clk_reg) begin
-    if (state == IDLE && reg_req && !acknowledge_sync) begin
+    if (start) begin
       cross_write <= reg_write;
       cross_address <= reg_addr[11:2];
       cross_wdata <= reg_wdata[7:0];
@@ -55,7 +70,7 @@ module vlsu_register_block (
     end else begin
       case (state)
         IDLE: begin
-          if (reg_req && !acknowledge_sync) begin
+          if (start) begin
             cross_request <= 1'b1;
             state <= WAIT;
           end

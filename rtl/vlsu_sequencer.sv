@@ -22,10 +22,12 @@ module vlsu_sequencer #(
   input  logic [7:0]  bank_hash,
   input  logic        hash_hold,
   input  logic        fill_room,
+  input  logic        rows_owed_any,
   input  logic        drain_room,
   input  logic [4:0]  entry_next,
   input  logic        row_ready,
   input  logic        tag_release,
+  input  logic        row_sent,
 
   output logic        load_accept,
   output logic        store_accept,
@@ -67,10 +69,16 @@ module vlsu_sequencer #(
   logic       queue_room;
   logic       load_ok;
   logic       tags_free;
+  logic       rows_room;
+  logic       load_room;
   logic       op_fair;
+  logic       store_ready;
+  logic       load_ready;
   logic       dma_fair;
   logic       fill_turn;
+  logic       fill_go;
   logic       dma_priority;
+  logic       fill_priority;
   logic       op_waiting;
   logic       load_waiting;
   logic       fill_waiting;
@@ -79,14 +87,24 @@ module vlsu_sequencer #(
   logic [3:0] tags_used;
   logic [2:0] tag_next;
 
+  // A request refused for want of room at a far end (a load without a tag or
+  // without room for its rows on rf_ld, a line without room for its data) does
+  // not count as waiting, so that it cannot hold the other side. Nor does a
+  // load behind a store that still owes rows, which only rf_st can free.
   assign accept_enable = ready_enable & ~hash_hold;
-  assign fill_turn = fill_waiting & (dma_priority | ~op_waiting);
   assign tags_free = tags_used != 4'd8;
-  assign op_fair = ~fill_turn & ~(dma_priority & dma_waiting);
+  assign load_room = tags_free & rows_room;
+  assign fill_turn = fill_waiting & (fill_priority | ~op_waiting);
+  assign fill_go = accept_enable & queue_room & dma_fair & fill_turn & fill_room;
+  assign op_fair = accept_enable & queue_room & ~(dma_priority & dma_waiting);
   assign dma_fair = ~(load_waiting & ~dma_priority);
 
-  assign rf_op_ready = accept_enable & queue_room & op_fair & (rf_op_store | (load_ok & tags_free));
-  assign dma_fill_ready = accept_enable & queue_room & dma_fair & fill_turn & fill_room;
+  // rf_op_store selects between answers taken from flops alone, because the
+  // path from rf_op_store to rf_op_ready has little more than a gate's time
+  assign store_ready = op_fair & ~fill_turn;
+  assign load_ready = op_fair & ~fill_go & load_ok & load_room;
+  assign rf_op_ready = rf_op_store ? store_ready : load_ready;
+  assign dma_fill_ready = fill_go;
   assign dma_drain_ready = accept_enable & queue_room & dma_fair & drain_room;
 
   assign store_accept = rf_op_valid & rf_op_ready & rf_op_store;
@@ -99,20 +117,48 @@ module vlsu_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dma_priority <= 1'b0;
+      fill_priority <= 1'b0;
       op_waiting <= 1'b0;
       load_waiting <= 1'b0;
       fill_waiting <= 1'b0;
       dma_waiting <= 1'b0;
     end else begin
+      // an operation and a line taken together leave the line as the later one
       if (fill_accept | drain_accept) begin
         dma_priority <= 1'b0;
       end else if (load_accept | store_accept) begin
         dma_priority <= 1'b1;
       end
-      op_waiting <= rf_op_valid & ~rf_op_ready;
-      load_waiting <= rf_op_valid & ~rf_op_store & ~rf_op_ready;
+      if (fill_accept) begin
+        fill_priority <= 1'b0;
+      end else if (load_accept | store_accept) begin
+        fill_priority <= 1'b1;
+      end
+      op_waiting <= rf_op_valid & ~rf_op_ready & (rf_op_store | load_room);
+      load_waiting <= rf_op_valid & ~rf_op_store & ~rf_op_ready & load_room & ~rows_owed_any;
       fill_waiting <= dma_fill_valid & ~dma_fill_ready;
-      dma_waiting <= (dma_fill_valid & ~dma_fill_ready) | (dma_drain_valid & ~dma_drain_ready);
+      dma_waiting <= (dma_fill_valid & ~dma_fill_ready & fill_room) | (dma_drain_valid & ~dma_drain_ready & drain_room);
+    end
+  end
+
+  // Rows of accepted loads not yet sent on rf_ld. In a stream of 64-element
+  // loads with rf_ld_ready high, 22 rows are owed after the cycle before each
+  // acceptance, so a load waits while more are owed and the rows held back by
+  // rf_ld_ready low never delay a later load past its latency.
+  logic [6:0] rows_owed;
+  logic [6:0] rows_owed_next;
+  logic [3:0] load_rows;
+
+  assign load_rows = (rf_op_length == 7'd0 || rf_op_length[6]) ? 4'd8 : {1'b0, rf_op_length[5:3]} + {3'd0, rf_op_length[2:0] != 3'd0};
+  assign rows_owed_next = rows_owed + (load_accept ? {3'd0, load_rows} : 7'd0) - {6'd0, row_sent};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_owed <= 7'd0;
+      rows_room <= 1'b1;
+    end else begin
+      rows_owed <= rows_owed_next;
+      rows_room <= rows_owed_next <= 7'd22;
     end
   end
 

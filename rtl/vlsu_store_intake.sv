@@ -21,6 +21,7 @@ module vlsu_store_intake #(
   output logic [511:0] st_push_data,
   output logic [4:0]   entry_next,
   output logic         fill_room,
+  output logic         rows_owed_any,
   output logic         row_ready,
   output logic         idle
 );
@@ -60,6 +61,7 @@ module vlsu_store_intake #(
 
   assign owed_count = rows_owed + (pending_store ? {3'd0, pending_step} : 7'd0);
   assign owed = (rows_owed != 7'd0) | pending_store;
+  assign rows_owed_any = owed;
 
   logic [6:0] rows_owed_next;
 
