@@ -41,8 +41,17 @@ link_design $design
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# The netlist hangs on the order in which gates are met, by some 2% of the
+# period either way, and a small change of the RTL draws it anew: the top's
+# draw of run vlsu_26 missed the clock by 64 ps by the estimate, against 18 ps
+# before the change. The top keeps the best of four draws.
+set synthesis_options {}
+if {$design eq "vlsu"} {
+  lappend synthesis_options -tries 4
+}
+
 # inner stages guide the equivalence proof of this netlist
-synthesize -effort medium -stages $results/stages
+synthesize -effort medium {*}$synthesis_options -stages $results/stages
 
 write_netlist $results/synth.v
 write_register_record $results/synth.registers
