@@ -404,6 +404,7 @@ module vlsu_tb;
   longint quiet_since = 0;
   longint operation_presented_at = 0;
   longint fill_presented_at [int];
+  longint drain_presented_at [int];
   longint previous_timed_load_at = -1000;
   int     same_cycle_triples = 0;
   int     same_cycle_pairs = 0;
@@ -1019,6 +1020,7 @@ module vlsu_tb;
     if (!dma_drain_valid || drain_taken) begin
       if (drain_queue.size() > 0 && !hold_items && cycle + 1 >= drain_queue[0].not_before) begin
         current_drain = drain_queue.pop_front();
+        drain_presented_at[current_drain.id] = cycle + 1;
         dma_drain_valid <= 1;
         dma_drain_line <= current_drain.line;
       end else begin
@@ -1059,6 +1061,7 @@ module vlsu_tb;
   logic [31:0] previous_rdata = 0;
   bit          request_was_low = 1;
   bit          access_open = 0;
+  int          register_reset_edges = 0;
 
   // an access starts only once reg_req has been low since the last one, and is acknowledged once
   always @(posedge clk_reg) begin
@@ -1069,11 +1072,19 @@ module vlsu_tb;
     end
     if (!reg_req)
       request_was_low = 1;
-    if (!rst_reg_n)
+    if (!rst_reg_n) begin
+      // the block's logic is reset from the third edge, so a request at the first two starts an access that
+      // the reset cuts
+      register_reset_edges++;
       access_open = 0;
-    else if (reg_req && request_was_low) begin
-      access_open = 1;
-      request_was_low = 0;
+      if (register_reset_edges <= 2 && reg_req && request_was_low)
+        request_was_low = 0;
+    end else begin
+      register_reset_edges = 0;
+      if (reg_req && request_was_low) begin
+        access_open = 1;
+        request_was_low = 0;
+      end
     end
 
     if (!rst_reg_n) begin
@@ -2425,8 +2436,60 @@ module vlsu_tb;
     early_row_enable = 1;
   endtask
 
+  // a 64-element store waits for its rows, and a load behind it is refused without waiting, so it holds no DMA
+  // line. Drain lines of the store's words are offered back to back with dma_return_ready high. Seven lines
+  // fill the drain word buffers, and the issue queue holds them behind the store, so no rule refuses them and
+  // each is taken in the cycle in which it is offered. The eighth has no room until the store's rows arrive
+  task automatic case_drains_beside_refused_load();
+    logic [12:0] base;
+    int store;
+    int load;
+    int drains [$];
+    int slowest;
+    if (hash_model != 0)
+      set_hash(8'h00);
+    wait_idle();
+    base = {7'(random32()), 6'd0};
+    hold_rows = 1;
+    store = push_operation(1, base, 13'd1, 64);
+    load = push_operation(0, base, 13'd1, 64);
+    wait_accepted(store);
+    wait_cycles(4);
+    for (int i = 0; i <= DRAIN_DEPTH; i++)
+      drains.push_back(push_drain(base[12:3] + 10'(i)));
+    wait_cycles(40);
+
+    // lines with room, while the load is held on rf_op
+    slowest = 0;
+    for (int i = 0; i < DRAIN_DEPTH; i++)
+      if (!accepted_at.exists(drains[i]))
+        fail($sformatf("drain line %0d of %0d not taken in 40 cycles while a store waits for its rows and a load behind it is refused",
+                       i + 1, DRAIN_DEPTH));
+      else if (accepted_at[drains[i]] - drain_presented_at[drains[i]] > slowest)
+        slowest = int'(accepted_at[drains[i]] - drain_presented_at[drains[i]]);
+    $display("drain lines beside a refused load: %0d of %0d taken, the slowest %0d cycles after it was offered",
+             count_accepted(drains), drains.size(), slowest);
+    if (slowest > 0)
+      fail($sformatf("drain line beside a refused load taken %0d cycles after it was offered, with room for it", slowest));
+    if (accepted_at.exists(drains[DRAIN_DEPTH]))
+      fail($sformatf("drain line %0d taken with %0d lines waiting behind a store that owes rows", DRAIN_DEPTH + 1,
+                     DRAIN_DEPTH));
+    if (accepted_at.exists(load))
+      fail("load accepted while the store ahead of it waits for its rows");
+
+    // rows released, then every item completes
+    hold_rows = 0;
+    finish_case("drain lines beside a refused load");
+    if (!finished_at.exists(load) || count_accepted(drains) < drains.size())
+      fail("load or drain lines beside a refused load did not complete after the store's rows");
+    foreach (drains[i])
+      if (accepted_at.exists(drains[i]) && !finished_at.exists(drains[i]))
+        fail($sformatf("drain line %0d beside a refused load returned no data", i + 1));
+  endtask
+
   task automatic test_dma();
     case_fill_acceptance();
+    case_drains_beside_refused_load();
     case_fill_among_stores_and_drains();
     case_drain_behind_store();
     case_drain_behind_repeated_store();
@@ -2891,29 +2954,94 @@ module vlsu_tb;
       load_count = value;
     end
 
-    // a request raised in the first clk_reg cycle after the release, or in any cycle of the reset, starts and
-    // completes
+    // a request raised in the first clk_reg cycle after the release, or in a cycle of the reset asserted 2 ns
+    // after a clk_reg edge. The block's logic is reset from the third edge of the reset, so a request raised in
+    // cycle 0 or 1 may start an access that the reset cuts, and one raised later starts after the release
     for (int raised = -1; raised < REGISTER_RESET_CYCLES; raised++) begin
       logic [31:0] data;
       bit          completed;
       string       when;
+      bit          cut;
+      logic [31:0] before_request;
+      logic [31:0] at_release;
+      cut = raised == 0 || raised == 1;
       for (int i = 0; i < 3; i++)
         void'(push_operation(0, 13'(random32()), 13'd1, 8));
       wait_idle();
+      if (cut) begin
+        load_stream_on = 1;
+        fork
+          keep_loads_coming();
+        join_none
+        wait_cycles(40);
+      end
+      @(posedge clk_reg);
+      #(register_period_ns * 0.2);
       fork
         register_reset(REGISTER_RESET_CYCLES);
       join_none
       wait (!rst_reg_n);
       if (raised >= 0) begin
-        int waited;
         when = $sformatf("in clk_reg cycle %0d of rst_reg_n", raised);
-        repeat (raised + 1)
+        repeat (raised)
           @(posedge clk_reg);
-        reg_write <= 1;
-        reg_addr <= LOAD_COUNT;
-        reg_wdata <= random32();
-        reg_req <= 1;
+        #(register_period_ns * 0.3);
+        before_request = load_count;
+        reg_write = 1;
+        reg_addr = LOAD_COUNT;
+        reg_wdata = random32();
+        reg_req = 1;
         wait (rst_reg_n);
+        at_release = load_count;
+      end
+
+      if (cut) begin
+        int late_acks;
+        int fewest;
+        int most;
+        logic [31:0] value;
+
+        // no acknowledge while reg_req stays high
+        late_acks = 0;
+        for (int edge_count = 1; edge_count <= 2 * (edges + 3); edge_count++) begin
+          @(posedge clk_reg);
+          if (reg_ack) begin
+            late_acks++;
+            if (late_acks == 1)
+              fail($sformatf("LOAD_COUNT write raised %s: reg_ack high %0d clk_reg cycles after the release, reg_req still high",
+                             when, edge_count));
+          end
+        end
+        load_stream_on = 0;
+        wait_no_valid();
+        wait_cycles(4);
+        @(posedge clk_reg);
+        if (reg_ack)
+          fail($sformatf("LOAD_COUNT write raised %s: reg_ack high after the release with reg_req still high", when));
+        reg_req <= 0;
+
+        // the next access starts one cycle after the drop
+        #(register_period_ns * 0.1);
+        register_access(0, LOAD_COUNT, 0, value, completed);
+        fewest = int'(load_count - at_release) - 1;
+        most = int'(load_count - before_request);
+        $display("LOAD_COUNT write raised %s: reads %0d, %0d to %0d loads accepted after a clear before the release, %0d since the last count",
+                 when, value, fewest, most, load_count);
+        if (!completed)
+          fail($sformatf("LOAD_COUNT read after reg_req fell, following a write raised %s, was not acknowledged", when));
+        else if (value !== load_count && !(int'(value) >= fewest && int'(value) <= most))
+          fail($sformatf("LOAD_COUNT reads %0d after a write raised %s, expected %0d without the clear or %0d to %0d after one clear before the release",
+                         value, when, load_count, fewest, most));
+        if (completed)
+          load_count = value;
+        register_write(LOAD_COUNT, random32());
+        load_count = 0;
+        expect_register(LOAD_COUNT, 32'hffff_ffff, 0);
+        continue;
+      end
+
+      if (raised >= 0) begin
+        int waited;
         waited = 0;
         do begin
           @(posedge clk_reg);
