@@ -46,6 +46,21 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival clk_reg]
 
+# The layout's ECO stage asks the clk ports for more than their budgets, by
+# PORT_INPUT_MARGIN and PORT_OUTPUT_MARGIN ps, and nothing else sets them. That
+# stage times both corners at once and so takes another mean-arrival register
+# than sign-off, which read input paths 3.7 ps better than sign-off did, and
+# flat timing, which counts the budgets from the mean arrival without
+# common-path credit, read them 5.3 ps worse again (run vlsu_27).
+set input_margin 0
+set output_margin 0
+if {[info exists ::env(PORT_INPUT_MARGIN)]} {
+  set input_margin $::env(PORT_INPUT_MARGIN)
+}
+if {[info exists ::env(PORT_OUTPUT_MARGIN)]} {
+  set output_margin $::env(PORT_OUTPUT_MARGIN)
+}
+
 # register-file interface, west, on clk
 set west_inputs [get_ports {rf_op_valid rf_op_store rf_op_base* rf_op_stride* rf_op_vreg* rf_op_length* rf_st_valid rf_st_data* rf_ld_ready}]
 set west_outputs [get_ports {rf_op_ready rf_st_ready rf_ld_valid rf_ld_data* rf_ld_mask* rf_ld_vreg* rf_ld_row*}]
@@ -54,9 +69,9 @@ if {$mode eq "func"} {
 } else {
   set outside 4000
 }
-set_input_delay {*}$core -max $outside $west_inputs
+set_input_delay {*}$core -max [expr {$outside + $input_margin}] $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
-set_output_delay {*}$core -max $outside $west_outputs
+set_output_delay {*}$core -max [expr {$outside + $output_margin}] $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
 # dma interface, east, on clk
@@ -67,9 +82,9 @@ if {$mode eq "func"} {
 } else {
   set outside 4000
 }
-set_input_delay {*}$core -max $outside $east_inputs
+set_input_delay {*}$core -max [expr {$outside + $input_margin}] $east_inputs
 set_input_delay {*}$core -min 0 $east_inputs
-set_output_delay {*}$core -max $outside $east_outputs
+set_output_delay {*}$core -max [expr {$outside + $output_margin}] $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
 
 # register port, south, on clk_reg
@@ -96,9 +111,9 @@ if {$mode eq "func"} {
 } else {
   set outside 4000
 }
-set_input_delay {*}$core -max $outside [concat $core_scan_inputs $scan_enable]
+set_input_delay {*}$core -max [expr {$outside + $input_margin}] [concat $core_scan_inputs $scan_enable]
 set_input_delay {*}$core -min 0 [concat $core_scan_inputs $scan_enable]
-set_output_delay {*}$core -max $outside $core_scan_outputs
+set_output_delay {*}$core -max [expr {$outside + $output_margin}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$register_port -max 4000 $register_scan_input
 set_input_delay {*}$register_port -min 0 $register_scan_input

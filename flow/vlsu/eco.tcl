@@ -2,7 +2,16 @@ source flow/common/settings.tcl
 source flow/common/corners.tcl
 source flow/vlsu/settings.tcl
 source tools/layout_hooks.tcl
+
+# Input ports ask for 10 ps more than their budgets (constraints), except
+# rf_op_store: repairs of its other paths under the margin buffered its net
+# and left its path to rf_op_ready 6.3 ps short (runs vlsu_28 and vlsu_29).
+# A path between two ports counts both budgets from one register, so flat
+# timing does not read it worse than the top does.
+set ::env(PORT_INPUT_MARGIN) 10
+set ::env(PORT_OUTPUT_MARGIN) 0
 open_stage_at 6_route $repair_corners
+set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports rf_op_store]
 set block [ord::get_db_block]
 
 # pins of the worst path between two ports, in order
@@ -212,6 +221,13 @@ time_routed_wires $extraction_rules $results/6_eco_repaired.spef
 global_route -start_incremental
 set changed [buffer_limit_violators $limit_buffer]
 legalize_new_cells
+
+# The rounds buffer the rf_op_store net again for its other loads, which left
+# three repeaters on the path to rf_op_ready and the path 0.3 ps short (run
+# vlsu_29), so its gates are joined past them once more.
+foreach {from to} {rf_op_store rf_op_ready} {
+  lappend changed {*}[join_port_path $from $to]
+}
 destroy_wires $changed
 global_route -end_incremental
 detailed_route -output_drc $results/6_eco_limits.drc -droute_end_iter $route_end_iterations -verbose 1
