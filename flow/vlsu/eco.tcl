@@ -224,7 +224,7 @@ legalize_new_cells
 
 # The rounds buffer the rf_op_store net again for its other loads, which left
 # three repeaters on the path to rf_op_ready and the path 0.3 ps short (run
-# vlsu_29), so its gates are joined past them once more.
+# vlsu_30), so its gates are joined past them once more.
 foreach {from to} {rf_op_store rf_op_ready} {
   lappend changed {*}[join_port_path $from $to]
 }
