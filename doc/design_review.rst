@@ -9,7 +9,9 @@ was fixed in the specification. A second review of the fixed plan found five
 more faults, and the decisions of this project that change the plan are listed
 after them. The plan's first revision (store crossbar, lane buffers, queue
 storage in the partitions and the wiring budget) had the same review, and its
-five faults close the document. A bench run is named by its ``+test=``
+five faults follow. The rules of load acceptance, arbitration and the
+register port's start after ``rst_reg_n``, rewritten after release 1.0, had
+the same review, and its three faults close the document. A bench run is named by its ``+test=``
 argument. A covering check marked *open* has not yet been written or run.
 
 Plan review
@@ -438,3 +440,40 @@ Review of revision 1
        such rows are not taken.
      - ``hash_change``, a BANK_HASH write while a store and its first row are
        offered with no store accepted
+
+Review of the acceptance, arbitration and register start rules
+==============================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 38 20
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The register block's logic is reset only from the third ``clk_reg``
+       edge of ``rst_reg_n``. Had the flag that records ``reg_req`` low
+       followed ``reg_req`` through the reset, a request raised in the first
+       cycles after the release would have been taken for a held one and
+       never started.
+     - serious
+     - The flag is set in every cycle in which ``reg_req`` is low, reset or
+       not, and cleared only when an access starts. The specification says
+       so, and that a request seen at the first two edges of the reset can
+       start an access that the reset then cuts.
+     - ``reset_register``, requests raised in each cycle of the reset and in
+       the first cycle after it
+   * - A store whose rows the core withholds holds a load behind it, and the
+       load counted as waiting, so drain lines with room were refused for as
+       long as the core withheld the rows.
+     - medium
+     - A load waits only when no accepted store owes rows.
+     - ``dma``, drain lines beside a load held behind a store without rows
+   * - The interface said that three 64-element loads are accepted while
+       ``rf_ld_ready`` is held low. That holds only from an empty unit: a
+       stream already owes up to 22 rows.
+     - minor
+     - The interface and the specification say "from an empty unit".
+     - ``backpressure``, loads accepted with ``rf_ld_ready`` held low from
+       an idle unit

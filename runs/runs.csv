@@ -96,3 +96,10 @@ vlsu_23,2026-12-26,20e057c,vlsu,signoff,0.0078,0,0.0055,670,,89139,"ECO bypasses
 vlsu_24,2026-12-26,33822e6,vlsu,signoff,0.0060,0,0.0075,1135,0,89139,"SIGNOFF PASS (29 checks, figures recorded): a pair of M5 straps at each end of the channels' rails beside a partition; drop 1.355% and 1.318% at 260.2 mW; sensor supply 0.904% and 0.846%; flat func SS setup -0.5 ps on dma_fill_data[8] (port budget from the unit's mean arrival), insertion 387.5 ps, skew 55.9 ps"
 vlsu_25,2026-12-26,1139c7f,vlsu,signoff,0.0057,0,0.0071,1135,0,89139,"SIGNOFF PASS (29 checks, figures recorded): ECO rounds repair setup to 30 ps; flat timing passes in both modes at both corners (func SS setup +2.1 ps), insertion 387.5 ps, skew 56.0 ps; drop 1.355% and 1.318% at 260.2 mW; sensor supply 0.904% and 0.846%"
 release_1_0,2026-12-26,95a7ec5,both,signoff,0.0057,0,0.0071,1135,0,89139,"make signoff on a clean clone: SIGNOFF PASS for vlsu_bank (29 checks) and vlsu (30 checks, record included); every own check passes; figures equal to runs vlsu_bank_13 and vlsu_25"
+vlsu_26,2026-12-27,7f65209,vlsu,eco,-0.0647,-0.9716,0.0085,,0,,"RTL mends of f589057 in one synthesis draw (64 ps short by its estimate); tree -106.2 ps; the route left one M2 short at the sensor's corner, now rerouted by the route stage; ECO rounds end at -64.7 ps, 867 endpoints (scan_out[14], DMA credit counters, sequencer engines)"
+vlsu_27,2026-12-27,df44464,vlsu,final,0.0008,0,0.0071,2309,0,,"best of four synthesis draws (43 ps short by the estimate); tree -29.2 ps, global route -127.9 ps; ECO +0.8 ps read at both corners; flat timing func SS -8.2 ps on eleven input paths (dma_fill_data[22] -2.9 ps at SS alone); a trial with ECO rounds of any gain ended the same and was not kept"
+vlsu_28,2026-12-27,df44464,vlsu,final,-0.0063,-0.0063,0.0072,,0,,"trial on df44464 with working changes that 95b87c4 commits in their final form: ECO stage asks every clk port for 10 ps more; every path 15.7 ps or more except rf_op_store to rf_op_ready -6.3 ps"
+vlsu_29,2026-12-27,df44464,vlsu,final,-0.0063,-0.0063,0.0072,,0,,"trial on df44464 with working changes that 95b87c4 commits in their final form: the 10 ps on input ports only; rf_op_store to rf_op_ready still -6.3 ps behind three repeaters that the rounds added"
+vlsu_30,2026-12-27,df44464,vlsu,final,-0.0003,-0.0003,0.0072,,0,,"trial on df44464 with working changes that 95b87c4 commits in their final form: rf_op_store at its plain budget; that path -0.3 ps"
+vlsu_bank_14,2026-12-27,f589057,vlsu_bank,signoff,0.0558,0,0.0174,,0,8259,"SIGNOFF PASS (28 checks, figures recorded): partition RTL and flow unchanged, same layout as vlsu_bank_13; power 29.54 mW with the new bench's activity"
+vlsu_31,2026-12-27,95b87c4,vlsu,signoff,0.0150,0,0.0074,2309,0,89139,"SIGNOFF PASS (29 checks, figures recorded): the ECO stage joins the rf_op_store path again after its rounds; flat timing passes (func SS setup +8.2 ps), insertion 425.4 ps, skew 54.4 ps; drop 1.354% and 1.317% at 259.7 mW; sensor supply 0.904% and 0.846%"
