@@ -312,9 +312,9 @@ state when they were written. The specification now states the first three.
 Store engine's early decision
 =============================
 
-The sign-off command's mutation check leaves one mutant that no bench run
-catches: the store engine's early decision (``go_early``) held at 1 for a
-permuted item. ``checks/store_decision.sby`` proves that it changes no port of
+One mutant of the store engine cannot be caught by any bench run: its early
+decision (``go_early``) held at 1 for a permuted item. The sign-off command's
+mutation check drew it in the runs of release 1.0 and not in run vlsu_31's. ``checks/store_decision.sby`` proves that it changes no port of
 the sequencer. The sequencer is the only user of both engines and the rest of
 the unit is the same in both designs, so no port of the unit changes either.
 ``make store-decision-proof`` writes the mutated copy of the sequencer from

@@ -13,11 +13,12 @@ implemented in ASAP7 for 1.0 GHz as a top level (`vlsu`) holding eight copies
 of a hardened bank partition (`vlsu_bank`) and a black-box thermal and droop
 sensor.
 
-![top layout: the eight partitions, the sensor and the top's placed cells, routed (run vlsu_25)](doc/vlsu_layout.png)
+![top layout: the eight partitions, the sensor and the top's placed cells, routed (run vlsu_31)](doc/vlsu_layout.png)
 
-**The design is signed off.** `make signoff` on a clean checkout of the
-release commit 95a7ec5 gives SIGNOFF PASS for the partition and the top, and
-the project's own checks pass (*Release 1.0* below). The status below says
+**The design is signed off.** The partition (run vlsu_bank_14) and the top
+(run vlsu_31, at 95b87c4) give SIGNOFF PASS, and flat timing and the
+project's own checks pass on them. Release 1.0 (95a7ec5) predates the RTL
+mends (*Releases* below). The status below says
 what is closed and what is open.
 
 ## Targets and results
@@ -31,29 +32,29 @@ every figure below is of the revised design.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | vlsu_bank_13 at d864bb9 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, routing, LVS, DRC, slack, electrical, drop, clocks, equivalence, gate-level bench and levels among them | vlsu_25 at 1139c7f |
-| sustained rate, L,S and L,L,S mixes | at least 7,500 elements per 1,000 cycles | 8,000 (L,S 8,000; L,L,S 8,000) | bench `test=workload`, sign-off of vlsu_25 at 1139c7f |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | vlsu_bank_14 at f589057 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, routing, LVS, DRC, slack, electrical, drop, clocks, equivalence, gate-level bench and levels among them | vlsu_31 at 95b87c4 |
+| sustained rate, L,S and L,L,S mixes | at least 7,500 elements per 1,000 cycles | 8,000 (L,S 8,000; L,L,S 8,000) | bench `test=workload`, sign-off of vlsu_31 at 95b87c4 |
 | load latency, 64-element permuted load | at most 29 cycles from acceptance | 29 | same |
 | issue cycles, 64-element permuted operation | at most 8 | 8 | same |
 | stream of 64-element stores, `STORE_QUEUE_DEPTH` 24 | the rate that the specification derives for the depth (8,000) | 8,000 | same |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30) and 100% (20 of 20); the survivor is proved to change no port (`make store-decision-proof`) | same |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 100% (20 of 20) | same |
 | coverage | 90% of lines and branches | 100% and 100% | same |
-| partition setup and hold, extracted | at least 0 | setup +55.8 ps at SS, hold +17.4 ps at FF | vlsu_bank_13 at d864bb9 |
-| partition static IR drop | at most 0.5% (share of 2%) | 0.461% at a 256x64 SRAM, fed only where the top's M6 pairs cross its M5 straps | vlsu_bank_13 at d864bb9 |
-| partition clock latency and skew | within 250 ps, skew within 100 ps | 184.7 ps mean arrival at SS, 14.2 ps skew | vlsu_bank_13 at d864bb9 |
-| partition outline and utilization | 54% on 1:2 | 128.52 x 64.26 um (8,259 um2 against the locked 10,000), 54.2% of the core at the floorplan, 59.7% routed | vlsu_bank_13 at d864bb9 |
-| top routing and LVS | no marker, no short or open | detailed routing closes with no marker, and the sign-off's routing, LVS and DRC checks pass (DRC on 186 of 928 windows, as the command samples them); the global route after the tree is 1,135 tracks over (66,453 in run vlsu_12) | vlsu_25 at 1139c7f |
-| top setup and hold, extracted | at least 0 in both modes at SS and FF | setup +5.7 ps at SS in func, hold +7.1 ps at FF; the slew, load and fanout limits are met | vlsu_25 at 1139c7f |
-| top die | at most 105,700 um2 (locked) | 286.776 x 310.832 um, 89,139 um2 | vlsu_25 at 1139c7f |
+| partition setup and hold, extracted | at least 0 | setup +55.8 ps at SS, hold +17.4 ps at FF | vlsu_bank_14 at f589057 |
+| partition static IR drop | at most 0.5% (share of 2%) | 0.461% at a 256x64 SRAM, fed only where the top's M6 pairs cross its M5 straps | vlsu_bank_14 at f589057 |
+| partition clock latency and skew | within 250 ps, skew within 100 ps | 184.7 ps mean arrival at SS, 14.2 ps skew | vlsu_bank_14 at f589057 |
+| partition outline and utilization | 54% on 1:2 | 128.52 x 64.26 um (8,259 um2 against the locked 10,000), 54.2% of the core at the floorplan, 59.7% routed | vlsu_bank_14 at f589057 |
+| top routing and LVS | no marker, no short or open | detailed routing closes with no marker, and the sign-off's routing, LVS and DRC checks pass (DRC on 186 of 928 windows, as the command samples them); the global route after the tree is 2,309 tracks over (66,453 in run vlsu_12) | vlsu_31 at 95b87c4 |
+| top setup and hold, extracted | at least 0 in both modes at SS and FF | setup +15.0 ps at SS in func, hold +7.4 ps at FF; the slew, load and fanout limits are met | vlsu_31 at 95b87c4 |
+| top die | at most 105,700 um2 (locked) | 286.776 x 310.832 um, 89,139 um2 | vlsu_31 at 95b87c4 |
 | wiring budget, demand at each cut | at most about 60% | counted from the netlist and floorplan: vertical centre line 84%, horizontal 73%, south spine 78%, north spine 67%, middle channel 49%; the layout routes (*Wiring budget* in the specification) | `make wiring-budget` on vlsu_21 |
-| top static IR drop | at most 1.5% (share of 2%) | 1.355% on VDD, 1.318% on VSS, at partition supply pins at 260.2 mW (each partition at its own run's 29.6 mW), each bump fed over its 16 um pad, the bump array placed by the sensor | vlsu_25 at 1139c7f |
-| static IR drop at the sensor's supply pins | at most 1% | 0.904% on VDD, 0.846% on VSS, with the chip's bumps placed about the sensor as *Power* in the integration notes requires | `make sensor-ir` on vlsu_25 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | func at SS: setup +2.1 ps, hold +24.5 ps; func at FF: setup +114.5 ps, hold +10.0 ps; shift met at both corners (hold +24.5 and +10.0 ps) | `make flat-timing FLAT_STAGE=final` on vlsu_25 |
-| clock insertion from `clk`, sensor's 110 ps included | at most 595 ps, skew at most 100 ps | 387.5 ps, skew 56.0 ps at SS, all 30,998 sinks | `make flat-timing FLAT_STAGE=final` on vlsu_25 |
-| SLVT share of cells | at most 28% | partition 4.4%, top 20.8%, unit 11.8% | `make vt-share` on vlsu_bank_13 and vlsu_25 |
-| plain top channels | at most 12 um | at most 12 um, sensor site exempt; every partition 88 nm or more from the sensor body | floorplan check (`make vlsu-check`) on vlsu_25 |
-| cells | about 20,000 a partition and 17,000 at the top, 177,000 in all | 4,750 a partition and 32,887 at the top after synthesis; 10,386 in a routed partition and 68,998 in the routed top, 152,086 in all | vlsu_bank_13, vlsu_25 |
+| top static IR drop | at most 1.5% (share of 2%) | 1.354% on VDD, 1.317% on VSS, at partition supply pins at 259.7 mW (each partition at its own run's 29.5 mW), each bump fed over its 16 um pad, the bump array placed by the sensor | vlsu_31 at 95b87c4 |
+| static IR drop at the sensor's supply pins | at most 1% | 0.904% on VDD, 0.846% on VSS, with the chip's bumps placed about the sensor as *Power* in the integration notes requires | `make sensor-ir` on vlsu_31 |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | func at SS: setup +8.2 ps, hold +26.8 ps; func at FF: setup +108.9 ps, hold +10.1 ps; shift met at both corners (hold +26.8 and +10.1 ps) | `make flat-timing FLAT_STAGE=final` on vlsu_31 |
+| clock insertion from `clk`, sensor's 110 ps included | at most 595 ps, skew at most 100 ps | 425.4 ps, skew 54.4 ps at SS, all 31,007 sinks | `make flat-timing FLAT_STAGE=final` on vlsu_31 |
+| SLVT share of cells | at most 28% | partition 4.4%, top 23.5%, unit 12.9% | `make vt-share` on vlsu_bank_14 and vlsu_31 |
+| plain top channels | at most 12 um | at most 12 um, sensor site exempt; every partition 88 nm or more from the sensor body | floorplan check (`make vlsu-check`) on vlsu_31 |
+| cells | about 20,000 a partition and 17,000 at the top, 177,000 in all | 4,750 a partition and 32,956 at the top after synthesis; 10,386 in a routed partition and 66,912 in the routed top, 150,000 in all | vlsu_bank_14, vlsu_31 |
 
 The partitions stand in two columns of four rows on two spines, with the
 sensor where the back channel crosses the middle channel (*Floorplan* in the
@@ -66,29 +67,29 @@ four-entry edge queues stand at the ports (*Store data path*, *DMA port*,
 
 ## Status
 
-Closed: the specification, interface, models and review table for revision 1;
-the RTL of both levels, which passes every bench run, the mutation and
-coverage bars and the goals; constraints for both modes; the partition from
-synthesis to GDS, LEF and one Liberty view a corner, signed off (SIGNOFF
-PASS, run vlsu_bank_13); the top from synthesis through the scripted ECO
-stage to GDS, signed off (SIGNOFF PASS, run vlsu_25), with routing, LVS and
-DRC clean, setup and hold met in both modes at every corner, the slew and
-load limits met and the drop within 1.5%; flat timing across both levels met
-in both modes at both corners, with clock insertion and skew within 595 and
-100 ps; the drop at the sensor's supply pins within 1%; the floorplan, scan
-and SLVT checks and the scan shift simulation of all 21 chains; the hand-off
-views of both levels (`make views` on runs vlsu_25 and vlsu_bank_13); the
-wiring budget by cut (`make wiring-budget`). Runs vlsu_23 to vlsu_25 took
-each open item of run vlsu_22 to its cause (the record in `runs/`): hold
-buffers that delayed a whole fanout, partition chains that ended far from
-their ports, the sensor interface's registers placed away from the sensor,
-open rail ends where the clock tree's top buffers stood, a bump array placed
-without regard to the sensor, and supply vias beside SRAM signal pins. The
-one mutant that survives the mutation run, the store engine's early decision
-(`go_early`) held at 1 for a permuted store, is proved to change no port of
-the sequencer, and so none of the unit, for every input sequence from any
-state that both designs share after a reset (`make store-decision-proof`;
-*Store engine's early decision* in *Wezen-VLSU models*).
+Closed: the specification, interface, models and review tables, the last
+for the rewritten rules of load acceptance, arbitration and the register
+port's start after `rst_reg_n`; the RTL of both levels, which passes every
+bench run, the mutation and coverage bars and the goals; constraints for both
+modes; the partition from synthesis to GDS, LEF and one Liberty view a
+corner, signed off (SIGNOFF PASS, run vlsu_bank_14); the top from synthesis
+through the scripted ECO stage to GDS, signed off (SIGNOFF PASS, run
+vlsu_31), with routing, LVS and DRC clean, setup and hold met in both modes
+at every corner, the slew and load limits met and the drop within 1.5%; flat
+timing across both levels met in both modes at both corners, with clock
+insertion and skew within 595 and 100 ps; the drop at the sensor's supply
+pins within 1%; the floorplan, scan and SLVT checks and the scan shift
+simulation of all 21 chains; the wiring budget by cut (`make
+wiring-budget`). Three faults of the RTL of release 1.0, each shown at the
+ports with legal input, are mended at f589057, and a bench check for each
+fails on the RTL of 11deb51: loads sent their last row late after
+`rf_ld_ready` had been low, the arbitration let one side starve the other,
+and a register access held through `rst_reg_n` was performed twice. Runs
+vlsu_26 to vlsu_31 laid the mended RTL out (the record in `runs/`): the
+synthesis draw, a short at the sensor's corner, and input paths that flat
+timing reads worse than the top, each taken to its cause. The ECO stage is
+a stage of the flow, and no script or patch of an earlier ECO or metal
+change is left in the tree.
 
 Open:
 
@@ -96,29 +97,23 @@ Open:
   where the requirements give 72 bits a path (*Load crossbar* and *Store data
   path* in the specification give the reason).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 95a7ec5. `make signoff` ran once on a clean clone of
-it, with `build/` a link to an empty folder, and gave SIGNOFF PASS for
-`vlsu_bank` (29 checks) and `vlsu` (30 checks, the record check among them),
-with every own check passing: the drop at the sensor's supply pins, the
-floorplan and scan checks, the scan shift simulations, the four-state reset
-simulations, the SLVT share and flat timing. Its layouts give the same
-figures as runs vlsu_bank_13 and vlsu_25, which the table above names;
-[runs/release_1_0.rst](runs/release_1_0.rst) holds its verdicts and report
-lines, and [runs/vlsu_25_flat_timing.rst](runs/vlsu_25_flat_timing.rst) its
-flat timing's worst paths and clock insertion by sink group. `make views`
-on the same clean checkout built and read back every hand-off view of both
-levels.
+Release 1.0 is commit 95a7ec5, the RTL before the three mends. `make
+signoff` on a clean clone of it gave SIGNOFF PASS for both levels, with
+every own check passing; [runs/release_1_0.rst](runs/release_1_0.rst) holds
+its verdicts and report lines, and
+[runs/vlsu_25_flat_timing.rst](runs/vlsu_25_flat_timing.rst) its flat timing.
+[runs/vlsu_31_flat_timing.rst](runs/vlsu_31_flat_timing.rst) holds the flat
+timing of run vlsu_31.
 
 ## RTL freeze
 
-The RTL is frozen again at 8f09d7e, the RTL of runs vlsu_20 to vlsu_25,
-since the revised top first routed without a short (run vlsu_20). The freeze
-of 6b0aa3d had been lifted for revision 1, whose reason was the routing
-report of runs vlsu_05 to vlsu_10. An RTL change needs a reason from a
-report, a review or a failing test, named in its commit message, and CI
-measures coverage as well as the bench and the mutants.
+The RTL is frozen at f589057, the RTL of runs vlsu_26 to vlsu_31. It
+changed from the freeze at 8f09d7e for the three faults above, each shown by
+a failing bench check. An RTL change needs a reason from a report, a review
+or a failing test, named in its commit message, and CI measures coverage as
+well as the bench and the mutants.
 
 ## Documents
 
@@ -128,7 +123,7 @@ measures coverage as well as the bench and the mutants.
 | [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome wherever requests meet |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | the review table: failing cases, fixes and covering tests |
-| [doc/models.rst](doc/models.rst) | the reference model, the schedule check, the Murphi models and the proof of the surviving mutant |
+| [doc/models.rst](doc/models.rst) | the reference model, the schedule check, the Murphi models and the proof of the store engine's early decision |
 | [doc/sensor.rst](doc/sensor.rst) | the sensor's views and how its figures were read |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
@@ -148,7 +143,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs the reference model's tests and the exhaustive schedule check, the
-proof of the surviving mutant (SymbiYosys with Z3), the check of the sensor's
+proof that the store engine's early decision held at 1 changes no port (SymbiYosys with Z3), the check of the sensor's
 views against the requirements' figures, the sign-off command's lock, design,
 bench, mutant and coverage checks, the partition's flow through global
 placement with the floorplan and scan check and a check that its macros are
@@ -157,7 +152,7 @@ partition against its RTL, a scan shift simulation, a four-state reset
 simulation, and the sign-off command's early checks on both levels.
 
 Other targets: `make bench` (every bench run), `make store-decision-proof`
-(the proof of the surviving mutant alone), `make model` (the Murphi
+(that proof alone), `make model` (the Murphi
 models, outside CI), `make vlsu_bank-place`, `make vlsu-place` and the later
 stages of each level, `make signoff` (every level from a clean checkout, then
 the sign-off command and the project's own checks: the top's sign-off, the
