@@ -12,12 +12,11 @@ the *Wezen-VLSU specification*.
 These notes describe revision 1 of the design. In it the store crossbar
 carries 64-bit lanes, each partition holds a lane buffer, its drain words and
 its lane's slice of the west output queue, and only four-entry edge queues
-stand at the ports. Both levels are signed off (runs vlsu_bank_13 and
-vlsu_25), and flat timing across them passes. Release 1.0 is commit 95a7ec5,
-on whose clean checkout ``make signoff`` gave the same figures. Every figure below names the run
-that measured it. Where a figure of the design before the revision is given
-(run vlsu_10 for the top, vlsu_bank_08 for the partition), it is marked as
-such.
+stand at the ports. Both levels are signed off (runs vlsu_bank_14 and
+vlsu_31), and flat timing across them passes. Every figure below names the
+run that measured it. Where a figure of the design before the revision is
+given (run vlsu_10 for the top, vlsu_bank_08 for the partition), it is marked
+as such.
 
 Outline and pins
 ================
@@ -30,11 +29,11 @@ Outline and pins
      - signal pins
      - layers used
    * - ``vlsu``
-     - 286.776 by 310.832 um (runs vlsu_22 to vlsu_25)
+     - 286.776 by 310.832 um (runs vlsu_22 to vlsu_31)
      - 2,261 on the die's edges (table below)
      - M1 to M7 for signals, M8 and M9 for the supply
    * - ``vlsu_bank``
-     - 128.52 by 64.26 um (run vlsu_bank_13)
+     - 128.52 by 64.26 um (run vlsu_bank_14)
      - 533 on M5, in four rows from 2.1 to 11.1 um inside the lower long
        edge (the spine edge)
      - M1 to M5
@@ -43,7 +42,7 @@ The top's abstract is made from its final layout (*Hand-off views*). The
 abstract of run vlsu_10, before the revision, obstructed every layer from M1
 to M9 over the whole die, so the chip routes nothing over the unit, and
 carried the sensor's body as a separate obstruction on M1 to M5. In runs
-vlsu_22 to vlsu_25 the body stands at 134.388, 146.432 to 152.388, 164.432 um
+vlsu_22 to vlsu_31 the body stands at 134.388, 146.432 to 152.388, 164.432 um
 from the die's lower left corner, 88 nm or more from the partitions round it.
 
 The partition's abstract (run vlsu_bank_10) obstructs M1 to M4 over its
@@ -58,7 +57,7 @@ supply pairs cross every copy at 12.6, 34.2 and 55.8 um from its spine edge,
 the first 1.5 um beyond the last pin row.
 
 The top's pins stand on these edges and layers in the pin placement of runs
-vlsu_22 to vlsu_25:
+vlsu_22 to vlsu_31:
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +90,10 @@ vlsu_22 to vlsu_25:
 Lane ``n``'s 64 bits of ``rf_st_data`` and ``rf_ld_data`` on the west edge,
 and of ``dma_fill_data`` and ``dma_return_data`` on the east edge, stand
 within 30 um of the spine that partition ``n`` faces. In runs vlsu_22 to
-vlsu_25 lanes 0, 1, 4 and 5 lie between y = 40 and 119 um, and lanes 2, 3,
-6 and 7 between y = 192 and 260 um. The other ``dma_`` ports stand within 24 um of the die's
-middle, between y = 131 and 154 um, beside the DMA port's control
-registers.
+vlsu_31 lanes 0, 1, 4 and 5 lie between y = 40 and 119 um, and lanes 2, 3,
+6 and 7 between y = 192 and 260 um. The other ``dma_`` ports stand within
+24 um of the die's middle, between y = 131 and 154 um, beside the DMA port's
+control registers.
 
 Clocks
 ======
@@ -132,46 +131,46 @@ to the same insertion delay from a common point of the chip's tree. The
 tree to a partition clock pin, 250 ps the partition's own tree, and 45 ps is
 held back.
 
-The insertion delay below is from the flat timing of run vlsu_25 at the slow
+The insertion delay below is from the flat timing of run vlsu_31 at the slow
 corner, across both levels with the extracted parasitics of each
 (``make flat-timing FLAT_STAGE=final``).
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks of ``clk``, slow corner (run vlsu_25)
+   * - sinks of ``clk``, slow corner (run vlsu_31)
      - sinks
      - insertion
      - mean
      - skew
    * - partition flops
      - 21,728
-     - 342.5 to 362.0 ps
-     - 353.8 ps
-     - 19.5 ps
+     - 376.0 to 399.9 ps
+     - 389.5 ps
+     - 24.0 ps
    * - SRAM clock pins
      - 40
-     - 365.6 to 387.5 ps
-     - 377.8 ps
-     - 22.0 ps
+     - 399.0 to 425.4 ps
+     - 413.5 ps
+     - 26.4 ps
    * - top flops
-     - 9,229
-     - 331.5 to 363.6 ps
-     - 344.7 ps
-     - 32.1 ps
+     - 9,238
+     - 371.1 to 404.7 ps
+     - 387.4 ps
+     - 33.7 ps
    * - sensor, internal clock
      - 1
-     - 369.7 ps
-     - 369.7 ps
+     - 391.3 ps
+     - 391.3 ps
      -
    * - all
-     - 30,998
-     - 331.5 to 387.5 ps
+     - 31,007
+     - 371.1 to 425.4 ps
      -
-     - 56.0 ps
+     - 54.4 ps
 
 The partition's own tree has a mean arrival of 184.7 ps from its clock pin at
-the slow corner, with 14.2 ps of skew (sign-off of run vlsu_bank_13).
+the slow corner, with 14.2 ps of skew (sign-off of run vlsu_bank_14).
 
 ``clk_reg`` has no phase relation to ``clk``. Every crossing between them is
 made inside the unit. ``clk_reg`` may be stopped while neither reset is
@@ -247,9 +246,9 @@ level, or a chip that places them itself) must hold the top side.
      - the top's tree
 
 The partition meets its side with +55.8 ps of setup and +17.4 ps of hold
-slack (sign-off of run vlsu_bank_13). Across the boundaries, flat timing of
-run vlsu_25 gives +5.8 ps of setup and +139.7 ps of hold at SS in ``func``,
-and +51.8 ps of hold at FF.
+slack (sign-off of run vlsu_bank_14). Across the boundaries, flat timing of
+run vlsu_31 gives +8.2 ps of setup and +139.5 ps of hold at SS in ``func``,
+and +53.7 ps of hold at FF.
 
 Power
 =====
@@ -292,16 +291,16 @@ The drop figures below are the sign-off command's analysis and
      - measured, VDD and VSS
    * - top, feed points to every cell and partition pin
      - 1.5%
-     - 1.355% and 1.318%, at partition supply pins (run vlsu_25)
+     - 1.354% and 1.317%, at partition supply pins (run vlsu_31)
    * - partition, from where the top's M6 pairs cross its M5 straps
      - 0.5%
-     - 0.461%, at a 256x64 SRAM (run vlsu_bank_13)
+     - 0.461%, at a 256x64 SRAM (run vlsu_bank_14)
    * - total at any cell
      - 2%
      -
    * - sensor's supply pins
      - 1%
-     - 0.904% and 0.846% (run vlsu_25, ``make sensor-ir``)
+     - 0.904% and 0.846% (run vlsu_31, ``make sensor-ir``)
 
 Scan
 ====
@@ -324,25 +323,21 @@ inverter, so every chain is true from ``scan_in`` to ``scan_out``.
      - partition ``n``
      - ``clk``
      - 1,358 each
-   * - 16 and 18
+   * - 16 to 19
      - top
      - ``clk``
-     - 2,306
-   * - 17 and 19
-     - top
-     - ``clk``
-     - 2,307
+     - 2,309 each
    * - 20
      - top
      - ``clk_reg``
-     - 59
+     - 60
 
-The chain lengths are those of the placed netlists of runs vlsu_25 and
-vlsu_bank_13, 31,014 flops in all. No chain mixes the two clocks. Each
+The chain lengths are those of the placed netlists of runs vlsu_31 and
+vlsu_bank_14, 31,024 flops in all. No chain mixes the two clocks. Each
 partition chain runs out from its ports along one band of flops and back
 along the next, so that both of its ends stand beside ``scan_in`` and
 ``scan_out``. Every chain shifted in the scan shift simulation of run
-vlsu_25 (``make vlsu-scan-sim``).
+vlsu_31 (``make vlsu-scan-sim``).
 
 Resets
 ======
@@ -410,7 +405,7 @@ Hand-off views
 ``build/views/vlsu_bank`` and ``build/views/vlsu``, and reads each one back.
 None is committed. The partition's flow writes its LEF abstract and one
 Liberty view a corner itself, and the top's stages from the clock tree on
-time the partition with those views (runs vlsu_25 and vlsu_bank_13).
+time the partition with those views (runs vlsu_31 and vlsu_bank_14).
 
 .. list-table::
    :header-rows: 1
@@ -450,11 +445,11 @@ KLayout, where the LEF's outline must equal the GDS's and the top's abstract
 must hold the sensor's keep-out on M1 to M5. It fails on a missing, empty or
 unreadable view and on any warning while a view is read.
 
-``make views`` built and read back every view of both levels from runs
-vlsu_25 and vlsu_bank_13 (``views: PASS`` for the layout and timing views of
-each level). The flow writes no SPEF of a top whose routing has shorts; the
-views of run vlsu_10, before the revision, were built from the sign-off
-command's extraction instead, with
+The views were last built and read back on runs vlsu_25 and vlsu_bank_13,
+before the top's present layout (``views: PASS`` for the layout and timing
+views of each level). The flow writes no SPEF of a top whose routing has
+shorts; the views of run vlsu_10, before the revision, were built from the
+sign-off command's extraction instead, with
 ``make views VIEWS_TOP_SPEF=build/signoff/vlsu.parasitics/parasitics/SS.spef``.
 
 The top's timing model leaves out the path exceptions that name a
@@ -468,11 +463,15 @@ rests on that model, derated by 10%, and is an estimate.
 Open items
 ==========
 
-Both levels pass the sign-off command (runs vlsu_bank_13 and vlsu_25, and
-the release run of ``make signoff`` at 95a7ec5), and the project's own checks
-pass on them: flat timing, insertion and skew, the drop at the sensor's
-supply pins, the floorplan and scan check, the scan shift simulation and the
-SLVT share. What remains open is the width of the crossbar paths: the load
-crossbar's path carries 71 bits and the store crossbar's 64, where the
-requirements give 72 bits a path (*Load crossbar* and *Store data path* in
-the specification).
+Both levels pass the sign-off command (runs vlsu_bank_14 and vlsu_31), and
+the project's own checks pass on them: flat timing, insertion and skew, the
+drop at the sensor's supply pins, the floorplan and scan check, the scan
+shift simulation and the SLVT share. These items remain open:
+
+* The load crossbar's path carries 71 bits and the store crossbar's 64,
+  where the requirements give 72 bits a path (*Load crossbar* and *Store
+  data path* in the specification).
+* ``make views`` has not yet been run on runs vlsu_31 and vlsu_bank_14.
+* A ``make signoff`` on a clean checkout of this design has not yet
+  finished. Release 1.0 (commit 95a7ec5) holds the RTL before commit f589057
+  and is not the design that these notes describe.
