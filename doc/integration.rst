@@ -445,9 +445,9 @@ KLayout, where the LEF's outline must equal the GDS's and the top's abstract
 must hold the sensor's keep-out on M1 to M5. It fails on a missing, empty or
 unreadable view and on any warning while a view is read.
 
-The views were last built and read back on runs vlsu_25 and vlsu_bank_13,
-before the top's present layout (``views: PASS`` for the layout and timing
-views of each level). The flow writes no SPEF of a top whose routing has
+The views of release 1.1 (runs vlsu_31 and vlsu_bank_14) were built and
+read back on a clean clone of d415689 (``views: PASS`` for the layout and
+timing views of each level). The flow writes no SPEF of a top whose routing has
 shorts; the views of run vlsu_10, before the revision, were built from the
 sign-off command's extraction instead, with
 ``make views VIEWS_TOP_SPEF=build/signoff/vlsu.parasitics/parasitics/SS.spef``.
@@ -463,15 +463,11 @@ rests on that model, derated by 10%, and is an estimate.
 Open items
 ==========
 
-Both levels pass the sign-off command (runs vlsu_bank_14 and vlsu_31), and
-the project's own checks pass on them: flat timing, insertion and skew, the
-drop at the sensor's supply pins, the floorplan and scan check, the scan
-shift simulation and the SLVT share. These items remain open:
-
-* The load crossbar's path carries 71 bits and the store crossbar's 64,
-  where the requirements give 72 bits a path (*Load crossbar* and *Store
-  data path* in the specification).
-* ``make views`` has not yet been run on runs vlsu_31 and vlsu_bank_14.
-* A ``make signoff`` on a clean checkout of this design has not yet
-  finished. Release 1.0 (commit 95a7ec5) holds the RTL before commit f589057
-  and is not the design that these notes describe.
+Both levels pass the sign-off command (runs vlsu_bank_14 and vlsu_31, and
+the release run of ``make signoff`` at d415689), and the project's own checks
+pass on them: flat timing, insertion and skew, the drop at the sensor's
+supply pins, the floorplan and scan check, the scan shift simulation and the
+SLVT share. Release 1.0 (95a7ec5) holds the RTL before f589057 and is not the
+design that these notes describe. One item remains open: the load crossbar's
+path carries 71 bits and the store crossbar's 64, where the requirements give
+72 bits a path (*Load crossbar* and *Store data path* in the specification).

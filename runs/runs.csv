@@ -103,3 +103,4 @@ vlsu_29,2026-12-27,df44464,vlsu,final,-0.0063,-0.0063,0.0072,,0,,"trial on df444
 vlsu_30,2026-12-27,df44464,vlsu,final,-0.0003,-0.0003,0.0072,,0,,"trial on df44464 with working changes that 95b87c4 commits in their final form: rf_op_store at its plain budget; that path -0.3 ps"
 vlsu_bank_14,2026-12-27,f589057,vlsu_bank,signoff,0.0558,0,0.0174,,0,8259,"SIGNOFF PASS (28 checks, figures recorded): partition RTL and flow unchanged, same layout as vlsu_bank_13; power 29.54 mW with the new bench's activity"
 vlsu_31,2026-12-27,95b87c4,vlsu,signoff,0.0150,0,0.0074,2309,0,89139,"SIGNOFF PASS (29 checks, figures recorded): the ECO stage joins the rf_op_store path again after its rounds; flat timing passes (func SS setup +8.2 ps), insertion 425.4 ps, skew 54.4 ps; drop 1.354% and 1.317% at 259.7 mW; sensor supply 0.904% and 0.846%"
+release_1_1,2026-12-27,d415689,both,signoff,0.0150,0,0.0074,2309,0,89139,"make signoff on a clean clone: SIGNOFF PASS for vlsu_bank (29 checks) and vlsu (30 checks, record included); every own check passes; make views passes; figures equal to runs vlsu_bank_14 and vlsu_31"

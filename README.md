@@ -17,8 +17,9 @@ sensor.
 
 **The design is signed off.** The partition (run vlsu_bank_14) and the top
 (run vlsu_31, at 95b87c4) give SIGNOFF PASS, and flat timing and the
-project's own checks pass on them. Release 1.0 (95a7ec5) predates the RTL
-mends (*Releases* below). The status below says
+project's own checks pass on them. `make signoff` on a clean checkout of the
+release commit d415689 gives the same verdicts and figures (*Release 1.1*
+below). The status below says
 what is closed and what is open.
 
 ## Targets and results
@@ -79,7 +80,8 @@ at every corner, the slew and load limits met and the drop within 1.5%; flat
 timing across both levels met in both modes at both corners, with clock
 insertion and skew within 595 and 100 ps; the drop at the sensor's supply
 pins within 1%; the floorplan, scan and SLVT checks and the scan shift
-simulation of all 21 chains; the wiring budget by cut (`make
+simulation of all 21 chains; the hand-off views of both levels (`make views`
+on the clean clone of release 1.1); the wiring budget by cut (`make
 wiring-budget`). Three faults of the RTL of release 1.0, each shown at the
 ports with legal input, are mended at f589057, and a bench check for each
 fails on the RTL of 11deb51: loads sent their last row late after
@@ -99,13 +101,24 @@ Open:
 
 ## Releases
 
+Release 1.1 is commit d415689. `make signoff` ran once on a clean clone of
+it, with `build/` a link to an empty folder and an empty `HOME`, and gave
+SIGNOFF PASS for `vlsu_bank` (29 checks) and `vlsu` (30 checks, the record
+check among them), with every own check passing: the drop at the sensor's
+supply pins, the floorplan and scan checks, the scan shift simulations, the
+four-state reset simulations, the SLVT share and flat timing. Its layouts
+give the same figures as runs vlsu_bank_14 and vlsu_31, which the table
+above names, and `make views` on the same clone built and read back every
+hand-off view of both levels. [runs/release_1_1.rst](runs/release_1_1.rst)
+holds its verdicts and report lines, and
+[runs/vlsu_31_flat_timing.rst](runs/vlsu_31_flat_timing.rst) its flat
+timing's worst paths and clock insertion by sink group.
+
 Release 1.0 is commit 95a7ec5, the RTL before the three mends. `make
 signoff` on a clean clone of it gave SIGNOFF PASS for both levels, with
 every own check passing; [runs/release_1_0.rst](runs/release_1_0.rst) holds
 its verdicts and report lines, and
 [runs/vlsu_25_flat_timing.rst](runs/vlsu_25_flat_timing.rst) its flat timing.
-[runs/vlsu_31_flat_timing.rst](runs/vlsu_31_flat_timing.rst) holds the flat
-timing of run vlsu_31.
 
 ## RTL freeze
 
