@@ -3338,10 +3338,7 @@ module vlsu_tb;
         else
           ids.push_back(push_operation(0, 13'(random32()), 13'(random32()), 1 + random_below(8)));
       wait_cycles(300);
-      accepted = 0;
-      foreach (ids[i])
-        if (accepted_at.exists(ids[i]))
-          accepted++;
+      accepted = count_accepted(ids);
       $display("loads of %s accepted while rf_ld_ready is held low: %0d", kind, accepted);
       if (accepted != expected)
         fail($sformatf("%0d loads of %s accepted while rf_ld_ready is held low, expected %0d", accepted, kind, expected));
