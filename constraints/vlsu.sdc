@@ -46,19 +46,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival clk_reg]
 
-# The layout's ECO stage asks the clk ports for more than their budgets, by
-# PORT_INPUT_MARGIN and PORT_OUTPUT_MARGIN ps, and nothing else sets them. That
-# stage times both corners at once and so takes another mean-arrival register
-# than sign-off, which read input paths 3.7 ps better than sign-off did, and
-# flat timing, which counts the budgets from the mean arrival without
-# common-path credit, read them 5.3 ps worse again (run vlsu_27).
+# The layout's ECO stage asks the clk input ports for PORT_INPUT_MARGIN ps more
+# than their budgets, and nothing else sets it. That stage times both corners
+# at once and so takes another mean-arrival register than sign-off, which read
+# input paths 3.7 ps better than sign-off did, and flat timing, which counts
+# the budgets from the mean arrival without common-path credit, read them
+# 5.3 ps worse again (run vlsu_27).
 set input_margin 0
-set output_margin 0
 if {[info exists ::env(PORT_INPUT_MARGIN)]} {
   set input_margin $::env(PORT_INPUT_MARGIN)
-}
-if {[info exists ::env(PORT_OUTPUT_MARGIN)]} {
-  set output_margin $::env(PORT_OUTPUT_MARGIN)
 }
 
 # register-file interface, west, on clk
@@ -70,8 +66,13 @@ if {$mode eq "func"} {
   set outside 4000
 }
 set_input_delay {*}$core -max [expr {$outside + $input_margin}] $west_inputs
+# rf_op_store takes no margin: repairs of its other paths under it buffered its
+# net and left its path to rf_op_ready 6.3 ps short (runs vlsu_28 and
+# vlsu_29), and a path between two ports counts both budgets from one
+# register, so flat timing does not read it worse than the top does
+set_input_delay {*}$core -max $outside [get_ports rf_op_store]
 set_input_delay {*}$core -min 0 $west_inputs
-set_output_delay {*}$core -max [expr {$outside + $output_margin}] $west_outputs
+set_output_delay {*}$core -max $outside $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
 # dma interface, east, on clk
@@ -84,7 +85,7 @@ if {$mode eq "func"} {
 }
 set_input_delay {*}$core -max [expr {$outside + $input_margin}] $east_inputs
 set_input_delay {*}$core -min 0 $east_inputs
-set_output_delay {*}$core -max [expr {$outside + $output_margin}] $east_outputs
+set_output_delay {*}$core -max $outside $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
 
 # register port, south, on clk_reg
@@ -113,7 +114,7 @@ if {$mode eq "func"} {
 }
 set_input_delay {*}$core -max [expr {$outside + $input_margin}] [concat $core_scan_inputs $scan_enable]
 set_input_delay {*}$core -min 0 [concat $core_scan_inputs $scan_enable]
-set_output_delay {*}$core -max [expr {$outside + $output_margin}] $core_scan_outputs
+set_output_delay {*}$core -max $outside $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$register_port -max 4000 $register_scan_input
 set_input_delay {*}$register_port -min 0 $register_scan_input

@@ -3,15 +3,9 @@ source flow/common/corners.tcl
 source flow/vlsu/settings.tcl
 source tools/layout_hooks.tcl
 
-# Input ports ask for 10 ps more than their budgets (constraints), except
-# rf_op_store: repairs of its other paths under the margin buffered its net
-# and left its path to rf_op_ready 6.3 ps short (runs vlsu_28 and vlsu_29).
-# A path between two ports counts both budgets from one register, so flat
-# timing does not read it worse than the top does.
+# input ports ask for 10 ps more than their budgets (constraints)
 set ::env(PORT_INPUT_MARGIN) 10
-set ::env(PORT_OUTPUT_MARGIN) 0
 open_stage_at 6_route $repair_corners
-set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports rf_op_store]
 set block [ord::get_db_block]
 
 # pins of the worst path between two ports, in order
