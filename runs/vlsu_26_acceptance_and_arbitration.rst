@@ -76,9 +76,8 @@ budget from the mean arrival without common-path credit and read the path
 Run 28
 ======
 
-The ECO stage asked every ``clk`` port for 10 ps more than its budget
-(``PORT_INPUT_MARGIN`` and ``PORT_OUTPUT_MARGIN`` in the constraints, set by
-that stage alone). Every path then met with 15.7 ps or more at the real
+The ECO stage asked every ``clk`` port for 10 ps more than its budget,
+through a margin in the constraints that only that stage set. Every path then met with 15.7 ps or more at the real
 budgets, except the path from ``rf_op_store`` to ``rf_op_ready``, which took
 the margin at both ends and ended at -6.3 ps.
 

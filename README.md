@@ -112,7 +112,9 @@ above names, and `make views` on the same clone built and read back every
 hand-off view of both levels. [runs/release_1_1.rst](runs/release_1_1.rst)
 holds its verdicts and report lines, and
 [runs/vlsu_31_flat_timing.rst](runs/vlsu_31_flat_timing.rst) its flat
-timing's worst paths and clock insertion by sink group.
+timing's worst paths and clock insertion by sink group. The later commit
+36a4a3c simplifies the constraints and the ECO stage, and the top rebuilt
+from it writes the same final DEF as run vlsu_31.
 
 Release 1.0 is commit 95a7ec5, the RTL before the three mends. `make
 signoff` on a clean clone of it gave SIGNOFF PASS for both levels, with
