@@ -353,8 +353,10 @@ Requests that meet
        values; ``reg_ack`` falls with the reset and the access is not
        acknowledged after it; ``reg_req`` must fall before the next access
        starts. A request raised in the first two ``clk_reg`` cycles of the
-       reset counts as an access during it; one raised later starts once the
-       reset is over
+       reset counts as an access during it, unless the reset was asserted
+       before the third ``clk_reg`` edge after an earlier release. A request
+       raised later, or in that case, starts once the reset is over and is
+       acknowledged
    * - ``rst_n`` asserted with items in flight
      - every item in flight is lost and may be partly performed; a load row
        or return line can still be transferred early in the reset

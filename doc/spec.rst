@@ -949,8 +949,11 @@ starts. A request still high when the reset is released, from an access that
 the reset cut, is therefore not taken for a new one. The block's logic is
 reset only from the third ``clk_reg`` edge after ``rst_reg_n`` is asserted
 (*Resets*), so a request seen at either of the first two edges can still
-start an access, which the reset then cuts. A request raised later, during
-the reset or after its release, starts once the block leaves reset.
+start an access, which the reset then cuts, unless the reset was asserted
+before the third ``clk_reg`` edge after an earlier release: the logic is then
+still in the earlier reset. A request raised later, during the reset or after
+its release, or in that case, starts once the block leaves reset and is
+acknowledged.
 
 Sensor interface
 ----------------
