@@ -99,6 +99,14 @@ Open:
   where the requirements give 72 bits a path (*Load crossbar* and *Store data
   path* in the specification give the reason).
 
+Not checked by the bench: the bench runs in Verilator, which passes a
+reset's release through both synchronizer flops of the kit's flop model on
+one edge, so the bench sees each release two edges early (it counts two
+release edges, where the unit takes four). It therefore cannot check the
+register port's rule for a `rst_reg_n` asserted before the third `clk_reg`
+edge after an earlier release (*Requests that meet* in the interface), and no
+bench case does.
+
 ## Releases
 
 Release 1.1 is commit d415689. `make signoff` ran once on a clean clone of
