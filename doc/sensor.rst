@@ -108,8 +108,8 @@ may be mirrored about either axis, so the pin edge can face the spine on
 either side of the site.
 
 The supply straps are 1.6 um wide, so that a full via array fits under every
-crossing of the top's M7 straps, and the supply drops from M8 and M9 through
-M7 straight onto them. The sensor draws 3 mW,
+crossing of the M7 pairs that the top draws over the sensor every 5.4 um, and
+the supply drops from M8 and M9 through M7 straight onto them. The sensor draws 3 mW,
 which is about 4.3 mA at 0.7 V, and its supply pins must stay within 1% of
 the supply.
 

@@ -1750,8 +1750,15 @@ diagonally beside it, 17.7 um from each. Each bump is a pad at least 16 um
 square on the M9 straps beneath it, so the drop analysis feeds every M9 strap
 of the bump's rail under the pad, at points 2 um apart along it (three straps
 and 27 points a bump), for every bump whose centre lies on the die and within
-the die (36 bumps a rail). The sensor's M6 supply pins are fed by via stacks
-straight from the M8 and M9 straps above it.
+the die (36 bumps a rail). Over the sensor, M7 pairs every 5.4 um, in line
+with the channels' pairs, and M8 pairs in line with the mesh's carry the M9
+straps' supply straight down onto the sensor's M6 supply pins. M7 may be at
+most 640 nm wide, so no via stack from a 1.6 um M9 strap can land on the
+pins directly. The placement and routing are drawn with such stacks, which
+a stage after the ECO stage replaces by these straps. The signal nets whose
+M7 wires stand within 0.1 um of the new M7 straps are then routed again. The
+clock nets among them keep their wires, which detailed routing mends where
+they meet a strap, so that the tree's latencies stand.
 
 The channels' rails end at each partition's 1 um grid halo, where the
 nearest M5 strap of the 5.4 um pitch may stand up to 5.4 um away. The

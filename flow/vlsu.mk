@@ -76,11 +76,12 @@ TOP_LATE_ENV = DESIGN=vlsu RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) THREADS=$(
 TOP_LATE_COMMON = flow/common/kit.tcl flow/common/settings.tcl flow/common/corners.tcl flow/vlsu/settings.tcl \
   $(TOP_SDC) $(TOP_CORNER_VIEWS)
 
-.PHONY: vlsu-cts vlsu-global-route vlsu-route vlsu-eco vlsu-final vlsu-gds
+.PHONY: vlsu-cts vlsu-global-route vlsu-route vlsu-eco vlsu-sensor-supply vlsu-final vlsu-gds
 vlsu-cts: $(TOP_DIR)/5_cts.odb
 vlsu-global-route: $(TOP_DIR)/6_global_route.odb
 vlsu-route: $(TOP_DIR)/6_route.odb
 vlsu-eco: $(TOP_DIR)/6_eco.odb
+vlsu-sensor-supply: $(TOP_DIR)/6_sensor_supply.odb
 vlsu-final: $(TOP_DIR)/final.def
 vlsu-gds: $(TOP_DIR)/final.gds
 
@@ -115,8 +116,15 @@ $(TOP_DIR)/6_eco.odb: LAYOUT_TIME_LIMIT = 10800
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.inputs
 	$(TOP_LATE_ENV) $(call layout_stage,flow/vlsu/eco.tcl,$(TOP_DIR)/logs/6_eco.log)
 
-$(TOP_DIR)/final.inputs: $(TOP_DIR)/6_eco.odb always
-	$(call stage_inputs,$@,$(TOP_DIR)/6_eco.odb $(TOP_LATE_COMMON) tools/layout_hooks.tcl flow/vlsu/finish.tcl,$(TOP_LATE_ENV))
+# the sensor's supply stacks replaced by straps, and the signal nets beside them routed again
+$(TOP_DIR)/sensor_supply.inputs: $(TOP_DIR)/6_eco.odb always
+	$(call stage_inputs,$@,$(TOP_DIR)/6_eco.odb $(TOP_LATE_COMMON) tools/layout_hooks.tcl flow/vlsu/sensor_supply.tcl,$(TOP_LATE_ENV))
+$(TOP_DIR)/6_sensor_supply.odb: LAYOUT_TIME_LIMIT = 10800
+$(TOP_DIR)/6_sensor_supply.odb: $(TOP_DIR)/sensor_supply.inputs
+	$(TOP_LATE_ENV) $(call layout_stage,flow/vlsu/sensor_supply.tcl,$(TOP_DIR)/logs/6_sensor_supply.log)
+
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/6_sensor_supply.odb always
+	$(call stage_inputs,$@,$(TOP_DIR)/6_sensor_supply.odb $(TOP_LATE_COMMON) tools/layout_hooks.tcl flow/vlsu/finish.tcl,$(TOP_LATE_ENV))
 $(TOP_DIR)/final.def $(TOP_DIR)/final.odb $(TOP_DIR)/final.v &: $(TOP_DIR)/final.inputs
 	$(TOP_LATE_ENV) $(call layout_stage,flow/vlsu/finish.tcl,$(TOP_DIR)/logs/7_final.log)
 

@@ -2,7 +2,7 @@ source flow/common/settings.tcl
 source flow/common/corners.tcl
 source flow/vlsu/settings.tcl
 source tools/layout_hooks.tcl
-open_stage_at 6_eco $repair_corners
+open_stage_at 6_sensor_supply $repair_corners
 
 # fill every row gap, taps stay
 filler_placement $filler_masters

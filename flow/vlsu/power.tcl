@@ -126,7 +126,8 @@ dict for {key names} $groups {
 }
 puts "power: [dict size $groups] partition grids"
 
-# sensor: its M6 pins are fed straight from the M9 straps above
+# Sensor: stacks from the M9 straps feed its M6 pins through placement and
+# routing, and the sensor-supply stage replaces them on the routed layout.
 define_pdn_grid -name sensor -macro -cells $sensor_master -halo $macro_halo
 add_pdn_connect -grid sensor -layers {M6 M9}
 
