@@ -17,7 +17,7 @@ help:
 	@echo "make check       what CI runs: models, bench through sign-off, partition to placement, checks"
 	@echo "make bench       every bench run in the simulator, outside sign-off"
 	@echo "make store-decision-proof   the surviving mutant's proof, sequencer against its mutated copy"
-	@echo "make vlsu_bank-equiv, vlsu_bank-scan-sim, vlsu-scan-sim, reset-sim   own checks"
+	@echo "make vlsu_bank-equiv, vlsu_bank-scan-sim, vlsu-scan-sim, reset-sim, cut-spacing   own checks"
 	@echo "make wiring-budget   nets across the top's cuts against its M6 and M7 tracks, into the specification"
 	@echo "make views       hand-off views of both levels under build/views, read back by the timer and KLayout"
 	@echo "make model       the Murphi models (outside CI)"
@@ -96,6 +96,15 @@ vlsu_bank-legal: $(BANK_DIR)/4_place.def
 vt-share: $(BANK_DIR)/final.def $(TOP_DIR)/final.def
 	python3 checks/vt_share.py --level vlsu_bank $(BANK_DIR)/final.def 8 --level vlsu $(TOP_DIR)/final.def 1
 
+# gaps between the upper cuts over each whole stream, where the sign-off deck
+# reads sampled windows and misses gaps at a cut's short edges
+.PHONY: cut-spacing
+cut-spacing: $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds
+	timeout 1800 python3 checks/cut_spacing.py $(BANK_DIR)/final.gds --top vlsu_bank --layers V4 \
+	  --report $(BANK_DIR)/cut_spacing.txt
+	timeout 1800 python3 checks/cut_spacing.py $(TOP_DIR)/final.gds --top vlsu --layers V4 V5 V6 V7 V8 \
+	  --report $(TOP_DIR)/cut_spacing.txt
+
 signoff-bank: vlsu_bank-gds vlsu_bank-views vlsu_bank-feed-points
 	$(SIGNOFF) run signoff/vlsu_bank.toml
 
@@ -114,5 +123,5 @@ sensor-ir:
 	python3 checks/sensor_ir.py --voltages build/signoff/vlsu/ir --instance u_sensor --nominal 0.7 --limit 1.0
 
 # every level from a clean checkout, the sign-off command, then the own checks
-signoff: model-check signoff-bank vlsu_bank-equiv vlsu_bank-scan-sim reset-sim signoff-top sensor-ir vlsu-check vlsu-scan-sim vt-share
+signoff: model-check signoff-bank vlsu_bank-equiv vlsu_bank-scan-sim reset-sim signoff-top sensor-ir vlsu-check vlsu-scan-sim vt-share cut-spacing
 	$(MAKE) flat-timing FLAT_STAGE=final
