@@ -12,8 +12,8 @@ the *Wezen-VLSU specification*.
 These notes describe revision 1 of the design. In it the store crossbar
 carries 64-bit lanes, each partition holds a lane buffer, its drain words and
 its lane's slice of the west output queue, and only four-entry edge queues
-stand at the ports. Both levels are signed off (runs vlsu_bank_14 and
-vlsu_31), and flat timing across them passes. Every figure below names the
+stand at the ports. Both levels are signed off (runs vlsu_bank_15 and
+vlsu_32), and flat timing across them passes. Every figure below names the
 run that measured it. Where a figure of the design before the revision is
 given (run vlsu_10 for the top, vlsu_bank_08 for the partition), it is marked
 as such.
@@ -29,7 +29,7 @@ Outline and pins
      - signal pins
      - layers used
    * - ``vlsu``
-     - 286.776 by 310.832 um (runs vlsu_22 to vlsu_31)
+     - 286.776 by 310.832 um (runs vlsu_22 to vlsu_32)
      - 2,261 on the die's edges (table below)
      - M1 to M7 for signals, M8 and M9 for the supply
    * - ``vlsu_bank``
@@ -42,7 +42,7 @@ The top's abstract is made from its final layout (*Hand-off views*). The
 abstract of run vlsu_10, before the revision, obstructed every layer from M1
 to M9 over the whole die, so the chip routes nothing over the unit, and
 carried the sensor's body as a separate obstruction on M1 to M5. In runs
-vlsu_22 to vlsu_31 the body stands at 134.388, 146.432 to 152.388, 164.432 um
+vlsu_22 to vlsu_32 the body stands at 134.388, 146.432 to 152.388, 164.432 um
 from the die's lower left corner, 88 nm or more from the partitions round it.
 
 The partition's abstract (run vlsu_bank_10) obstructs M1 to M4 over its
@@ -57,7 +57,7 @@ supply pairs cross every copy at 12.6, 34.2 and 55.8 um from its spine edge,
 the first 1.5 um beyond the last pin row.
 
 The top's pins stand on these edges and layers in the pin placement of runs
-vlsu_22 to vlsu_31:
+vlsu_22 to vlsu_32:
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ vlsu_22 to vlsu_31:
 Lane ``n``'s 64 bits of ``rf_st_data`` and ``rf_ld_data`` on the west edge,
 and of ``dma_fill_data`` and ``dma_return_data`` on the east edge, stand
 within 30 um of the spine that partition ``n`` faces. In runs vlsu_22 to
-vlsu_31 lanes 0, 1, 4 and 5 lie between y = 40 and 119 um, and lanes 2, 3,
+vlsu_32 lanes 0, 1, 4 and 5 lie between y = 40 and 119 um, and lanes 2, 3,
 6 and 7 between y = 192 and 260 um. The other ``dma_`` ports stand within
 24 um of the die's middle, between y = 131 and 154 um, beside the DMA port's
 control registers.
@@ -131,43 +131,43 @@ to the same insertion delay from a common point of the chip's tree. The
 tree to a partition clock pin, 250 ps the partition's own tree, and 45 ps is
 held back.
 
-The insertion delay below is from the flat timing of run vlsu_31 at the slow
+The insertion delay below is from the flat timing of run vlsu_32 at the slow
 corner, across both levels with the extracted parasitics of each
 (``make flat-timing FLAT_STAGE=final``).
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks of ``clk``, slow corner (run vlsu_31)
+   * - sinks of ``clk``, slow corner (run vlsu_32)
      - sinks
      - insertion
      - mean
      - skew
    * - partition flops
      - 21,728
-     - 376.0 to 399.9 ps
-     - 389.5 ps
-     - 24.0 ps
+     - 376.1 to 400.0 ps
+     - 389.6 ps
+     - 23.9 ps
    * - SRAM clock pins
      - 40
-     - 399.0 to 425.4 ps
-     - 413.5 ps
+     - 399.2 to 425.6 ps
+     - 413.6 ps
      - 26.4 ps
    * - top flops
      - 9,238
-     - 371.1 to 404.7 ps
-     - 387.4 ps
-     - 33.7 ps
+     - 371.2 to 405.3 ps
+     - 387.6 ps
+     - 34.1 ps
    * - sensor, internal clock
      - 1
-     - 391.3 ps
-     - 391.3 ps
+     - 391.5 ps
+     - 391.5 ps
      -
    * - all
      - 31,007
-     - 371.1 to 425.4 ps
+     - 371.2 to 425.6 ps
      -
-     - 54.4 ps
+     - 54.3 ps
 
 The partition's own tree has a mean arrival of 184.7 ps from its clock pin at
 the slow corner, with 14.2 ps of skew (sign-off of run vlsu_bank_14).
@@ -247,8 +247,8 @@ level, or a chip that places them itself) must hold the top side.
 
 The partition meets its side with +55.8 ps of setup and +17.4 ps of hold
 slack (sign-off of run vlsu_bank_14). Across the boundaries, flat timing of
-run vlsu_31 gives +8.2 ps of setup and +139.5 ps of hold at SS in ``func``,
-and +53.7 ps of hold at FF.
+run vlsu_32 gives +6.1 ps of setup and +138.9 ps of hold at SS in ``func``,
+and +53.1 ps of hold at FF.
 
 Power
 =====
@@ -463,11 +463,18 @@ rests on that model, derated by 10%, and is an estimate.
 Open items
 ==========
 
-Both levels pass the sign-off command (runs vlsu_bank_14 and vlsu_31, and
-the release run of ``make signoff`` at d415689), and the project's own checks
-pass on them: flat timing, insertion and skew, the drop at the sensor's
-supply pins, the floorplan and scan check, the scan shift simulation and the
-SLVT share. Release 1.0 (95a7ec5) holds the RTL before f589057 and is not the
-design that these notes describe. One item remains open: the load crossbar's
-path carries 71 bits and the store crossbar's 64, where the requirements give
-72 bits a path (*Load crossbar* and *Store data path* in the specification).
+Both levels pass the sign-off command (runs vlsu_bank_15 and vlsu_32), and
+the project's own checks pass on them: flat timing, insertion and skew, the
+drop at the sensor's supply pins, the floorplan and scan check, the scan
+shift simulation, the SLVT share and the gaps of every V4 to V8 cut. The GDS
+of release 1.1 (d415689) breaks the kit's rules M7.W.2, V6.S.1-2-3 and
+V7.M7.EN.1 at the sensor's supply stacks, which run vlsu_32 replaces by
+straps; take the top's GDS from run vlsu_32 or later. Release 1.0 (95a7ec5)
+holds the RTL before f589057 and is not the design that these notes
+describe. Two items remain open. The load crossbar's path carries 71 bits
+and the store crossbar's 64, where the requirements give 72 bits a path
+(*Load crossbar* and *Store data path* in the specification). The sign-off
+command's DRC reads a sample of each die's windows and its deck misses some
+gaps at a cut's short edges; ``make cut-spacing`` measures the V4 to V8 gaps
+of both levels' whole streams in its place, and no other rule is checked over
+the whole die.

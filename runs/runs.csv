@@ -104,3 +104,6 @@ vlsu_30,2026-12-27,df44464,vlsu,final,-0.0003,-0.0003,0.0072,,0,,"trial on df444
 vlsu_bank_14,2026-12-27,f589057,vlsu_bank,signoff,0.0558,0,0.0174,,0,8259,"SIGNOFF PASS (28 checks, figures recorded): partition RTL and flow unchanged, same layout as vlsu_bank_13; power 29.54 mW with the new bench's activity"
 vlsu_31,2026-12-27,95b87c4,vlsu,signoff,0.0150,0,0.0074,2309,0,89139,"SIGNOFF PASS (29 checks, figures recorded): the ECO stage joins the rf_op_store path again after its rounds; flat timing passes (func SS setup +8.2 ps), insertion 425.4 ps, skew 54.4 ps; drop 1.354% and 1.317% at 259.7 mW; sensor supply 0.904% and 0.846%"
 release_1_1,2026-12-27,d415689,both,signoff,0.0150,0,0.0074,2309,0,89139,"make signoff on a clean clone: SIGNOFF PASS for vlsu_bank (29 checks) and vlsu (30 checks, record included); every own check passes; make views passes; figures equal to runs vlsu_bank_14 and vlsu_31"
+vlsu_32a,2026-12-27,f6fa8b9,vlsu,eco,-0.0293,-0.0972,0.0101,,0,,"trial on f6fa8b9 with the sensor's grid drawn as M7 pairs in the power stage, not committed: the placer redrew the whole placement; the ECO stage ended at -29.3 ps (rf_op_store to rf_op_ready, dma_return_ready to the return count behind two hold buffers, the sequencer's engines); not kept"
+vlsu_bank_15,2026-12-27,7f1ce96,vlsu_bank,signoff,0.0558,0,0.0174,,0,8259,"SIGNOFF PASS (29 checks, record within 2% of vlsu_bank_14): the partition rebuilt unchanged, the same layout as vlsu_bank_14"
+vlsu_32,2026-12-27,7f1ce96,vlsu,signoff,0.0096,0,0.0074,2309,0,89139,"SIGNOFF PASS (29 checks, figures recorded): the sensor-supply stage replaces the sensor's via stacks (M7.W.2, V6.S.1-2-3, V7.M7.EN.1 in release 1.1) by M7 and M8 straps on the routed top; 117 nets routed again, two clock nets mended in place; drc also passes at seed 1; make cut-spacing passes on both levels; flat timing passes (func SS setup +6.1 ps), insertion 425.6 ps, skew 54.3 ps; drop 1.353% and 1.310% at 259.7 mW; sensor supply 0.526% and 0.470%"

@@ -13,11 +13,11 @@ vlsu,exceptions,12
 vlsu,hold_slack_ns,0.007394
 vlsu,max_delays_ns,11
 vlsu,period_ns,1
-vlsu,power_mw,259.74
-vlsu,setup_slack_ns,0.01503
+vlsu,power_mw,259.742
+vlsu,setup_slack_ns,0.009623
 vlsu,synth_cells,32956
 vlsu,timed_endpoints,43688
-vlsu,wire_length_um,1.42487e+06
+vlsu,wire_length_um,1.42415e+06
 vlsu_bank,bench_elements_per_kcycle,8000
 vlsu_bank,bench_elements_per_kcycle_lls,8000
 vlsu_bank,bench_elements_per_kcycle_ls,8000

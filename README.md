@@ -13,14 +13,14 @@ implemented in ASAP7 for 1.0 GHz as a top level (`vlsu`) holding eight copies
 of a hardened bank partition (`vlsu_bank`) and a black-box thermal and droop
 sensor.
 
-![top layout: the eight partitions, the sensor and the top's placed cells, routed (run vlsu_31)](doc/vlsu_layout.png)
+![top layout: the eight partitions, the sensor and the top's placed cells, routed (run vlsu_32)](doc/vlsu_layout.png)
 
-**The design is signed off.** The partition (run vlsu_bank_14) and the top
-(run vlsu_31, at 95b87c4) give SIGNOFF PASS, and flat timing and the
-project's own checks pass on them. `make signoff` on a clean checkout of the
-release commit d415689 gives the same verdicts and figures (*Release 1.1*
-below). The status below says
-what is closed and what is open.
+**The design is signed off.** The partition (run vlsu_bank_15) and the top
+(run vlsu_32, at 7f1ce96) give SIGNOFF PASS, and flat timing and the
+project's own checks pass on them. Run vlsu_32 replaces the sensor's supply
+stacks, whose M7 width and V6 and V7 cuts broke the kit's rules in the
+layout of release 1.1, by straps on the routed top (*Releases* below). The
+status below says what is closed and what is open.
 
 ## Targets and results
 
@@ -33,9 +33,9 @@ every figure below is of the revised design.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | vlsu_bank_14 at f589057 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, routing, LVS, DRC, slack, electrical, drop, clocks, equivalence, gate-level bench and levels among them | vlsu_31 at 95b87c4 |
-| sustained rate, L,S and L,L,S mixes | at least 7,500 elements per 1,000 cycles | 8,000 (L,S 8,000; L,L,S 8,000) | bench `test=workload`, sign-off of vlsu_31 at 95b87c4 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass | vlsu_bank_15 at 7f1ce96 (the layout of vlsu_bank_14) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, routing, LVS, DRC, slack, electrical, drop, clocks, equivalence, gate-level bench and levels among them | vlsu_32 at 7f1ce96 |
+| sustained rate, L,S and L,L,S mixes | at least 7,500 elements per 1,000 cycles | 8,000 (L,S 8,000; L,L,S 8,000) | bench `test=workload`, sign-off of vlsu_32 at 7f1ce96 |
 | load latency, 64-element permuted load | at most 29 cycles from acceptance | 29 | same |
 | issue cycles, 64-element permuted operation | at most 8 | 8 | same |
 | stream of 64-element stores, `STORE_QUEUE_DEPTH` 24 | the rate that the specification derives for the depth (8,000) | 8,000 | same |
@@ -45,17 +45,17 @@ every figure below is of the revised design.
 | partition static IR drop | at most 0.5% (share of 2%) | 0.461% at a 256x64 SRAM, fed only where the top's M6 pairs cross its M5 straps | vlsu_bank_14 at f589057 |
 | partition clock latency and skew | within 250 ps, skew within 100 ps | 184.7 ps mean arrival at SS, 14.2 ps skew | vlsu_bank_14 at f589057 |
 | partition outline and utilization | 54% on 1:2 | 128.52 x 64.26 um (8,259 um2 against the locked 10,000), 54.2% of the core at the floorplan, 59.7% routed | vlsu_bank_14 at f589057 |
-| top routing and LVS | no marker, no short or open | detailed routing closes with no marker, and the sign-off's routing, LVS and DRC checks pass (DRC on 186 of 928 windows, as the command samples them); the global route after the tree is 2,309 tracks over (66,453 in run vlsu_12) | vlsu_31 at 95b87c4 |
-| top setup and hold, extracted | at least 0 in both modes at SS and FF | setup +15.0 ps at SS in func, hold +7.4 ps at FF; the slew, load and fanout limits are met | vlsu_31 at 95b87c4 |
-| top die | at most 105,700 um2 (locked) | 286.776 x 310.832 um, 89,139 um2 | vlsu_31 at 95b87c4 |
+| top routing, LVS and DRC | no marker, no short or open, no rule broken | detailed routing closes with no marker, and the sign-off's routing, LVS and DRC checks pass (DRC on 186 of 928 windows, as the command samples them, at seeds 0 and 1); no two V4 to V8 cuts closer than their rules over either level's whole stream (`make cut-spacing`); the global route after the tree is 2,309 tracks over (66,453 in run vlsu_12) | vlsu_32 at 7f1ce96 |
+| top setup and hold, extracted | at least 0 in both modes at SS and FF | setup +9.6 ps at SS in func, hold +7.4 ps at FF; the slew, load and fanout limits are met | vlsu_32 at 7f1ce96 |
+| top die | at most 105,700 um2 (locked) | 286.776 x 310.832 um, 89,139 um2 | vlsu_32 at 7f1ce96 |
 | wiring budget, demand at each cut | at most about 60% | counted from the netlist and floorplan: vertical centre line 84%, horizontal 73%, south spine 78%, north spine 67%, middle channel 49%; the layout routes (*Wiring budget* in the specification) | `make wiring-budget` on vlsu_21 |
-| top static IR drop | at most 1.5% (share of 2%) | 1.354% on VDD, 1.317% on VSS, at partition supply pins at 259.7 mW (each partition at its own run's 29.5 mW), each bump fed over its 16 um pad, the bump array placed by the sensor | vlsu_31 at 95b87c4 |
-| static IR drop at the sensor's supply pins | at most 1% | 0.904% on VDD, 0.846% on VSS, with the chip's bumps placed about the sensor as *Power* in the integration notes requires | `make sensor-ir` on vlsu_31 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | func at SS: setup +8.2 ps, hold +26.8 ps; func at FF: setup +108.9 ps, hold +10.1 ps; shift met at both corners (hold +26.8 and +10.1 ps) | `make flat-timing FLAT_STAGE=final` on vlsu_31 |
-| clock insertion from `clk`, sensor's 110 ps included | at most 595 ps, skew at most 100 ps | 425.4 ps, skew 54.4 ps at SS, all 31,007 sinks | `make flat-timing FLAT_STAGE=final` on vlsu_31 |
-| SLVT share of cells | at most 28% | partition 4.4%, top 23.5%, unit 12.9% | `make vt-share` on vlsu_bank_14 and vlsu_31 |
-| plain top channels | at most 12 um | at most 12 um, sensor site exempt; every partition 88 nm or more from the sensor body | floorplan check (`make vlsu-check`) on vlsu_31 |
-| cells | about 20,000 a partition and 17,000 at the top, 177,000 in all | 4,750 a partition and 32,956 at the top after synthesis; 10,386 in a routed partition and 66,912 in the routed top, 150,000 in all | vlsu_bank_14, vlsu_31 |
+| top static IR drop | at most 1.5% (share of 2%) | 1.353% on VDD, 1.310% on VSS, at partition supply pins at 259.7 mW (each partition at its own run's 29.5 mW), each bump fed over its 16 um pad, the bump array placed by the sensor | vlsu_32 at 7f1ce96 |
+| static IR drop at the sensor's supply pins | at most 1% | 0.526% on VDD, 0.470% on VSS, with the chip's bumps placed about the sensor as *Power* in the integration notes requires | `make sensor-ir` on vlsu_32 |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | func at SS: setup +6.1 ps, hold +26.8 ps; func at FF: setup +108.9 ps, hold +10.1 ps; shift met at both corners (hold +26.8 and +10.1 ps) | `make flat-timing FLAT_STAGE=final` on vlsu_32 |
+| clock insertion from `clk`, sensor's 110 ps included | at most 595 ps, skew at most 100 ps | 425.6 ps, skew 54.3 ps at SS, all 31,007 sinks | `make flat-timing FLAT_STAGE=final` on vlsu_32 |
+| SLVT share of cells | at most 28% | partition 4.4%, top 23.5%, unit 12.9% | `make vt-share` on vlsu_bank_15 and vlsu_32 |
+| plain top channels | at most 12 um | at most 12 um, sensor site exempt; every partition 88 nm or more from the sensor body | floorplan check (`make vlsu-check`) on vlsu_32 |
+| cells | about 20,000 a partition and 17,000 at the top, 177,000 in all | 4,750 a partition and 32,956 at the top after synthesis; 10,386 in a routed partition and 66,912 in the routed top, 150,000 in all | vlsu_bank_15, vlsu_32 |
 
 The partitions stand in two columns of four rows on two spines, with the
 sensor where the back channel crosses the middle channel (*Floorplan* in the
@@ -74,8 +74,11 @@ port's start after `rst_reg_n`; the RTL of both levels, which passes every
 bench run, the mutation and coverage bars and the goals; constraints for both
 modes; the partition from synthesis to GDS, LEF and one Liberty view a
 corner, signed off (SIGNOFF PASS, run vlsu_bank_14); the top from synthesis
-through the scripted ECO stage to GDS, signed off (SIGNOFF PASS, run
-vlsu_31), with routing, LVS and DRC clean, setup and hold met in both modes
+through the scripted ECO stage and the sensor-supply stage to GDS, signed
+off (SIGNOFF PASS, run vlsu_32), with routing, LVS and DRC clean (the
+sign-off's DRC on the windows that it samples at seeds 0 and 1, and the gaps
+of every V4 to V8 cut of both levels' whole streams by `make cut-spacing`),
+setup and hold met in both modes
 at every corner, the slew and load limits met and the drop within 1.5%; flat
 timing across both levels met in both modes at both corners, with clock
 insertion and skew within 595 and 100 ps; the drop at the sensor's supply
@@ -91,13 +94,21 @@ vlsu_26 to vlsu_31 laid the mended RTL out (the record in `runs/`): the
 synthesis draw, a short at the sensor's corner, and input paths that flat
 timing reads worse than the top, each taken to its cause. The ECO stage is
 a stage of the flow, and no script or patch of an earlier ECO or metal
-change is left in the tree.
+change is left in the tree. The sensor-supply stage after it replaces the
+power stage's via stacks over the sensor by M7 and M8 straps on the routed
+layout (run vlsu_32), and the placement, tree and routing of release 1.1
+stand.
 
 Open:
 
 - the load crossbar path carries 71 bits and the store crossbar path 64,
   where the requirements give 72 bits a path (*Load crossbar* and *Store data
   path* in the specification give the reason).
+- the sign-off's DRC reads a sample of each die's windows (186 of the top's
+  928), and its deck misses some gaps at a cut's short edges; signoff/pending
+  holds this as a tool row. `make cut-spacing` measures the gaps of V4 to V8
+  on both levels' whole streams in its place. No other rule is checked over
+  the whole die.
 
 Not checked by the bench: the bench runs in Verilator, which passes a
 reset's release through both synchronizer flops of the kit's flop model on
@@ -115,14 +126,22 @@ SIGNOFF PASS for `vlsu_bank` (29 checks) and `vlsu` (30 checks, the record
 check among them), with every own check passing: the drop at the sensor's
 supply pins, the floorplan and scan checks, the scan shift simulations, the
 four-state reset simulations, the SLVT share and flat timing. Its layouts
-give the same figures as runs vlsu_bank_14 and vlsu_31, which the table
-above names, and `make views` on the same clone built and read back every
+give the same figures as runs vlsu_bank_14 and vlsu_31, and `make views`
+on the same clone built and read back every
 hand-off view of both levels. [runs/release_1_1.rst](runs/release_1_1.rst)
 holds its verdicts and report lines, and
 [runs/vlsu_31_flat_timing.rst](runs/vlsu_31_flat_timing.rst) its flat
 timing's worst paths and clock insertion by sink group. The later commit
 36a4a3c simplifies the constraints and the ECO stage, and the top rebuilt
-from it writes the same final DEF as run vlsu_31.
+from it writes the same final DEF as run vlsu_31. The top's GDS of release
+1.1 breaks the kit's rules M7.W.2, V6.S.1-2-3 and V7.M7.EN.1 at the sensor's
+supply stacks, in windows that its sign-off's DRC did not sample. Run vlsu_32
+replaces those stacks and keeps the rest of the layout
+([runs/vlsu_32_sensor_supply.rst](runs/vlsu_32_sensor_supply.rst)). Runs
+vlsu_bank_15 and vlsu_32 were built by make in a build folder that started
+empty, from the files of 7f1ce96, and `make views` built and read back every
+hand-off view of both levels from them. No release has been cut from them:
+`make signoff` on a clean clone of that commit has not been run.
 
 Release 1.0 is commit 95a7ec5, the RTL before the three mends. `make
 signoff` on a clean clone of it gave SIGNOFF PASS for both levels, with
@@ -132,7 +151,7 @@ its verdicts and report lines, and
 
 ## RTL freeze
 
-The RTL is frozen at f589057, the RTL of runs vlsu_26 to vlsu_31. It
+The RTL is frozen at f589057, the RTL of runs vlsu_26 to vlsu_32. It
 changed from the freeze at 8f09d7e for the three faults above, each shown by
 a failing bench check. An RTL change needs a reason from a report, a review
 or a failing test, named in its commit message, and CI measures coverage as
@@ -180,13 +199,14 @@ models, outside CI), `make vlsu_bank-place`, `make vlsu-place` and the later
 stages of each level, `make signoff` (every level from a clean checkout, then
 the sign-off command and the project's own checks: the top's sign-off, the
 drop at the sensor's supply pins, the floorplan and scan checks, the SLVT
-share and flat timing),
+share, the cut gaps and flat timing),
 `make views` (the hand-off views of both levels under `build/views`, each
 read back by OpenSTA or KLayout; while the flow writes no SPEF of the top,
 `VIEWS_TOP_SPEF=build/signoff/vlsu.parasitics/parasitics/SS.spef` takes the
 sign-off command's extraction, which make runs first), `make flat-timing` (flat timing across
 both levels), `make sensor-ir` (the drop at the sensor's supply pins, from the
-top's sign-off run), `make vlsu-routability` (the router's trial detailed
+top's sign-off run), `make cut-spacing` (the gaps of every V4 to V8 cut on
+both levels' streams), `make vlsu-routability` (the router's trial detailed
 routing of the top's global route, which reports the violations that
 detailed routing would leave) and `make vlsu-feed-points` (the committed
 feed points against the grid). `build/` should be a link to a folder outside the checkout.
