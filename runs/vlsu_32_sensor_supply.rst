@@ -126,9 +126,12 @@ vlsu_31; what moved it (the coupling to the nets routed again, or the mean
 clock arrival that the port budgets count from) was not traced. The M8
 mesh, which the old grid cut out over the sensor, now runs across it, and
 the drop analysis, which feeds the sensor's 3 mW at one point of its body,
-reads 0.38 points less there. The SLVT share (23.5% at the top), the floorplan
-and scan checks and the scan shift simulation pass as in run vlsu_31, since
-the placement and netlist are unchanged.
+reads 0.38 points less there. On this build the SLVT share (23.5% at the
+top), the floorplan and scan checks (``make vlsu-check``), the top's scan
+shift simulation and ``make views`` pass as in run vlsu_31. The other own
+checks of ``make signoff`` (the models, the partition's equivalence and scan
+shift simulation, the four-state reset simulations) were not run on this
+build; CI's ``make check`` runs them on its own build of the partition.
 
 What was not run
 ================

@@ -73,7 +73,7 @@ for the rewritten rules of load acceptance, arbitration and the register
 port's start after `rst_reg_n`; the RTL of both levels, which passes every
 bench run, the mutation and coverage bars and the goals; constraints for both
 modes; the partition from synthesis to GDS, LEF and one Liberty view a
-corner, signed off (SIGNOFF PASS, run vlsu_bank_14); the top from synthesis
+corner, signed off (SIGNOFF PASS, runs vlsu_bank_14 and vlsu_bank_15); the top from synthesis
 through the scripted ECO stage and the sensor-supply stage to GDS, signed
 off (SIGNOFF PASS, run vlsu_32), with routing, LVS and DRC clean (the
 sign-off's DRC on the windows that it samples at seeds 0 and 1, and the gaps
