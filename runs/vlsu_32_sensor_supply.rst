@@ -131,7 +131,8 @@ top), the floorplan and scan checks (``make vlsu-check``), the top's scan
 shift simulation and ``make views`` pass as in run vlsu_31. The other own
 checks of ``make signoff`` (the models, the partition's equivalence and scan
 shift simulation, the four-state reset simulations) were not run on this
-build; CI's ``make check`` runs them on its own build of the partition.
+build; CI's ``make check`` runs them, the reset simulations on the RTL and
+the partition's checks on its own placement.
 
 What was not run
 ================
