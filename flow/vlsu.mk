@@ -48,7 +48,7 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	$(TOP_ENV) $(call layout_stage,flow/vlsu/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
 
 $(TOP_DIR)/power.inputs: $(TOP_DIR)/1_floorplan.odb always
-	$(call stage_inputs,$@,$(TOP_DIR)/1_floorplan.odb $(TOP_COMMON) flow/vlsu/power.tcl,$(TOP_ENV))
+	$(call stage_inputs,$@,$(TOP_DIR)/1_floorplan.odb $(TOP_COMMON) flow/vlsu/grid.tcl flow/vlsu/power.tcl,$(TOP_ENV))
 $(TOP_DIR)/2_power.odb: $(TOP_DIR)/power.inputs
 	$(TOP_ENV) $(call layout_stage,flow/vlsu/power.tcl,$(TOP_DIR)/logs/2_power.log)
 
@@ -118,7 +118,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.inputs
 
 # the sensor's supply stacks replaced by straps, and the signal nets beside them routed again
 $(TOP_DIR)/sensor_supply.inputs: $(TOP_DIR)/6_eco.odb always
-	$(call stage_inputs,$@,$(TOP_DIR)/6_eco.odb $(TOP_LATE_COMMON) tools/layout_hooks.tcl flow/vlsu/sensor_supply.tcl,$(TOP_LATE_ENV))
+	$(call stage_inputs,$@,$(TOP_DIR)/6_eco.odb $(TOP_LATE_COMMON) tools/layout_hooks.tcl flow/vlsu/grid.tcl flow/vlsu/sensor_supply.tcl,$(TOP_LATE_ENV))
 $(TOP_DIR)/6_sensor_supply.odb: LAYOUT_TIME_LIMIT = 10800
 $(TOP_DIR)/6_sensor_supply.odb: $(TOP_DIR)/sensor_supply.inputs
 	$(TOP_LATE_ENV) $(call layout_stage,flow/vlsu/sensor_supply.tcl,$(TOP_DIR)/logs/6_sensor_supply.log)

@@ -1,5 +1,6 @@
 source flow/common/settings.tcl
 source flow/vlsu/settings.tcl
+source flow/vlsu/grid.tcl
 open_stage 1_floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -86,13 +87,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # channels' across the die, so each offset gets its own grid.
 set m7_pitch [lindex $strap_m7 2]
 set m7_phase [expr {double([$core xMin]) / $dbu + $m7_pitch / 4}]
-proc phase_offset {phase start pitch} {
-  set offset [expr {fmod($phase - $start, $pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $pitch}]
-  }
-  return [format %.3f $offset]
-}
 # a stripe's offset is to the centre of its first strap
 set pair_centre [expr {($m6_width + $m6_spacing) / 2}]
 set groups [dict create]

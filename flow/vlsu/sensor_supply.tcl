@@ -1,6 +1,7 @@
 source flow/common/settings.tcl
 source flow/common/corners.tcl
 source flow/vlsu/settings.tcl
+source flow/vlsu/grid.tcl
 source tools/layout_hooks.tcl
 open_stage_at 6_eco $repair_corners
 set block [ord::get_db_block]
@@ -49,13 +50,6 @@ puts "sensor supply: $removed stack shapes removed"
 
 # M7 pairs at half the channels' M7 pitch and in line with theirs, under M8
 # pairs in line with the mesh's, which the M9 straps cross
-proc phase_offset {phase start pitch} {
-  set offset [expr {fmod($phase - $start, $pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $pitch}]
-  }
-  return [format %.3f $offset]
-}
 set core [$block getCoreArea]
 lassign $strap_m7 m7_width m7_spacing m7_pitch
 lassign $strap_m8 m8_width m8_spacing m8_pitch
